@@ -64,3 +64,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 4608
+
+# 3:2 outline fixed at RTL freeze, 448.74 x 299.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 134245
+max = 134246

@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze, 162.432 x 140.4 um
+[[goal]]
+figure = "die_area_um2"
+min = 22805
+max = 22806
