@@ -11,13 +11,14 @@ include flow/flow.mk
 include flow/top/top.mk
 include flow/top/flat.mk
 include tests/targets/targets.mk
+include eco/eco.mk
 
 SIGNOFF_JOBS ?= 8
 
 .PHONY: test cases-check ci ci-signoff ci-early floorplan-check signoff
 
 # the test command
-test: model-test cases-check bench four-state targets-test
+test: model-test cases-check bench four-state targets-test eco-cases-check eco-bench
 
 # The committed cases must be what the model writes today. The own checks' inputs in
 # tests/cases/targets are written by hand.

@@ -173,6 +173,7 @@ A RUN has no data words and goes unchanged to all four partitions as
 configuration kind 4. The partitions of the frozen design ignore f and
 always subtract the whole regenerated sum (n = 8 in the residual, see
 `Arithmetic`_); the top uses n for the own term. f = 0 is full cancellation.
+The partitions of the ECO design use f as well, as the next section says.
 
 A RUN without the first-iteration flag on a position that has had no
 first-iteration RUN since reset or since its last release is accepted and
@@ -188,6 +189,38 @@ low until then:
 - all 1,536 samples of position q have been written;
 - for a RUN without the first-iteration flag, 384 decoder words have been
   written into position q since its last RUN started (see `LLR stream`_).
+
+Cancellation factor (ECO design only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section holds for the ECO design, the partial-cancellation change made
+after sign-off. In the frozen design the partitions ignore f.
+
+The factor n/8 scales the regenerated sum before each partition subtracts
+it, and the top scales the own term by the same n. It comes from the factor
+field f of the RUN header (bits [7:5]) and nowhere else:
+
+=====  =====  ==============================================
+f      n      cancellation
+=====  =====  ==============================================
+0      8      full, bit for bit the frozen design's output
+1      7      7/8
+2      6      3/4
+3      5      5/8
+4-7    4      1/2
+=====  =====  ==============================================
+
+Every iteration uses the factor of its own RUN from its first subcarrier to
+its last, in every partition and at the top. A RUN reaches the partitions
+once the previous iteration has sent all of its soft symbols, while that
+iteration's last blocks are still being computed, and its factor only takes
+effect when slot 0 of its own block 0 reaches the residual unit. An
+iteration in flight therefore never changes its factor, whatever RUN
+follows it. A REG write to a partition register (addresses 0x80 to 0xFF)
+does not change the factor. The factor has no reset value, because an
+iteration after a reset takes it from its own RUN like any other. In a
+first iteration every soft symbol is zero, so its factor has no effect on
+the output.
 
 LLR stream
 ----------
@@ -257,6 +290,9 @@ RUN while the previous iteration sends       waits; the new iteration follows th
 soft symbols                                 block of the previous one with no gap
 RUN on a position with an iteration in       waits until that iteration has ended, then
 flight                                       the drop rule and the other conditions apply
+RUN with another factor while an iteration   ECO design: the iteration in flight keeps its own
+is in flight                                 factor, and the new one applies to the whole new
+                                             iteration
 ===========================================  ====================================================
 
 A RUN that is not the last iteration on its position leaves the samples in
@@ -317,9 +353,15 @@ With h = h_I + j h_Q the channel word of user u and group g (8-bit parts):
 
     p(u)   = c(u,k) * h(u,g) * s(u,b)         complex, 17-bit parts
     r(k)   = sum over the 32 users of p(u)    exact, 22-bit parts
-    rs(k)  = (n * r(k)) >>> 10                per part; n = 8 in the frozen
+    rs(k)  = (n * (r(k) >>> 7)) >>> 3         per part; n = 8 in the frozen
                                               partition, so rs = r >>> 7
     e(k)   = sat16(y(k) - rs(k))              per part; y is the sample
+
+In the ECO design n = 8 - min(f, 4) (see `Cancellation factor (ECO design
+only)`_). The sum is cut to r >>> 7 before the factor, as in the frozen
+design, so rs is floor(n x / 8) with x = r >>> 7. It is never above
+floor(n r / 1024) and at most one below it. For example r = 511 and n = 5
+give x = 3 and rs = 15 >>> 3 = 1, where (5 r) >>> 10 would be 2.
 
 Despreading and bias (partition, per user u, over the 8 slots of a block)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,8 +393,8 @@ Extrinsic LLRs (top, per user u and block b)
     R      = floor(65536 / idx + 1/2)         the reciprocal table
     LLR    = sat8((z * R) >>> 22)             per part
 
-The own term O adds back each user's own contribution scaled exactly as
-the residual unit subtracted it after the late change, so that the
+The own term O adds back each user's own contribution scaled by the same
+n/8 as the residual unit subtracted it in the ECO design, so that the
 extrinsic LLR leaves out the decoder's own prior. In the frozen design the
 partitions subtract the whole sum whatever f is, and O uses n = 8 - min(f, 4),
 so an iteration with f other than 0 gives an output that the model defines

@@ -160,10 +160,11 @@ def regenerate(chips, channel, soft):
 
 
 def residual(sample, regenerated, n):
+    # The sum is scaled as r >>> 7 first and then by n/8, so n = 8 gives the frozen r >>> 7.
     y_i = signed(sample, 16)
     y_q = signed(sample >> 16, 16)
     r_i, r_q = regenerated
-    return sat(y_i - ((n * r_i) >> 10), 16), sat(y_q - ((n * r_q) >> 10), 16)
+    return sat(y_i - ((n * (r_i >> 7)) >> 3), 16), sat(y_q - ((n * (r_q >> 7)) >> 3), 16)
 
 
 def despread(chip, weight, error):

@@ -185,6 +185,21 @@ def test_partial_cancellation_design_review_case():
         assert user.z == (full, full)
 
 
+def test_residual_factor_by_hand():
+    # r = (511, -1000), y = 0: r >>> 7 = (3, -8), then (n x) >>> 3. With n = 5, 15 >>> 3 = 1 where
+    # (5 r) >>> 10 would give 2.
+    expected = {8: (-3, 8), 7: (-2, 7), 6: (-2, 6), 5: (-1, 5), 4: (-1, 4)}
+    for n, error in expected.items():
+        assert pm.residual(0, (511, -1000), n) == error
+
+    # the ECO partition takes n = 8 - min(f, 4) from the RUN, the frozen one always 8
+    for f in range(8):
+        for eco, n in ((True, 8 - min(f, 4)), (False, 8)):
+            partition = pm.Partition(0, eco)
+            partition.configure(pm.CFG_RUN, 0, pm.run_header(3, f=f))
+            assert partition.residual_factor() == n
+
+
 # conflict rules
 
 def test_non_first_run_without_first_iteration_is_dropped():
