@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/top/top.mk
 include flow/top/flat.mk
 include tests/targets/targets.mk
+include flow/top/hold.mk
 include eco/eco.mk
 
 SIGNOFF_JOBS ?= 8

@@ -49,7 +49,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
        single-port SRAM in one cycle.
      - Three lanes would use a two-word window and 11-cycle slots. Four lanes
        are built, since they fit the memory plan exactly.
-     - First synthesis recorded in runs/.
+     - Synthesis at four lanes only (run r01 and RTL freeze). No three-lane
+       RTL was written or synthesized, so the three-lane size in the
+       specification (section Size) is an estimate.
    * - R5
      - medium
      - The extrinsic path took exactly 7 cycles with a reciprocal multiply

@@ -64,6 +64,122 @@ five per symbol, but the four-user table words would then need a two-word
 read window. We build four lanes, which is the size the memory plan of the
 specification fits exactly.
 
+Size
+~~~~
+
+The statement of work estimates 24,000 cells a partition and 14,000 at the
+top. Synthesis gives far more, so the planned size is the synthesized size
+at RTL freeze: 43,097 standard cells a partition and 23,798 at the top. The
+synthesis report also counts the SRAMs and the partition instances as
+cells, which gives 43,104 and 23,808. No cell is added to reach these
+figures and no function is left out to shrink them.
+
+The partition's cells are in its lanes. The first synthesis (run r01)
+counted 47,748 standard cells a partition and 27,791 at the top. The same
+RTL, synthesized again with its units kept apart, puts 40,583 of the
+partition's cells in the four lanes. Each lane holds 14 multipliers (four
+for c h s, eight for the two halves of conj(w) e and two for the bias) and
+1,672 flops, most of them in its two accumulator rings and its 16-deep
+delay lines. At RTL freeze each lane also keeps its own copies of e(k) and
+of the weight word, and the shift chains store alternating complements in
+place of 5,334 inverters. A lane then holds about 9,000 cells and 1,845
+flops, so the four lanes alone are half again the statement's estimate for
+the whole partition. At the top, the reduction (four Booth multipliers and
+the carry-save trees of the four-way sums), the 128-word output queue and
+the soft-symbol store of the own term take 59% of the cells at RTL freeze.
+
+The tables count standard cells by unit, with the units kept apart. The
+flat synthesis that we build optimizes across units and comes out smaller,
+so its total is given below each table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12
+
+   * - partition unit
+     - RTL of run r01
+     - RTL freeze
+   * - four lanes (``pic_lane``)
+     - 40,583
+     - 36,143
+   * - soft-symbol store
+     - 2,543
+     - 1,518
+   * - residual unit
+     - 1,713
+     - 1,317
+   * - sample writer
+     - 1,161
+     - 1,159
+   * - four table ports and the code register
+     - 1,038
+     - 1,038
+   * - regeneration sum
+     - 986
+     - 986
+   * - sequencer
+     - 665
+     - 655
+   * - partial-sum serializer
+     - 486
+     - 568
+   * - port registers, configuration, reset
+     - 345
+     - 350
+   * - total, units kept apart
+     - 49,520
+     - 43,734
+   * - flat synthesis, as built
+     - 47,748
+     - 43,097
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12
+
+   * - top unit
+     - RTL of run r01
+     - RTL freeze
+   * - reduction
+     - 8,009
+     - 6,960
+   * - output queue
+     - 6,582
+     - 4,566
+   * - soft-symbol store
+     - 4,647
+     - 4,311
+   * - LLR buffers: write, read and address registers, arbitration
+     - 2,430
+     - 2,450
+   * - three stream inputs
+     - 2,420
+     - 2,602
+   * - coefficient decoder, run sequencer, position state, LLR writer, sample distributor
+     - 2,682
+     - 2,647
+   * - soft mapper
+     - 1,737
+     - 1,803
+   * - repeater registers beside the four partitions
+     - 1,572
+     - 1,572
+   * - top level
+     - 12
+     - 12
+   * - total, units kept apart
+     - 30,091
+     - 26,923
+   * - flat synthesis, as built
+     - 27,791
+     - 23,798
+
+Three lanes would drop one lane, about 8,900 cells of the flat count, and
+add the two-word table window, so a partition would still hold about
+34,000 cells. This figure is an estimate: the window was never written and
+no synthesis at three lanes was run. Four lanes stay, since they carry six
+iterations a symbol.
+
 Processing order
 ----------------
 
@@ -328,6 +444,113 @@ pins and the whole top stay unchanged. The frozen design is ready for it:
   the sum (f = 0 gives full cancellation in both designs);
 - the residual loop has a spare register stage, at least 200 ps of slack at
   the slow corner and free placement room beside the chip buffers.
+
+Partial cancellation in the ECO design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What follows describes the ECO design only. The frozen RTL, the model's
+frozen behaviour, the frozen cases and the testbench stay exactly as they
+are. The RTL change is a patch in ``eco/`` that make applies to a copy of the
+frozen sources, and the interface specification gives what it changes at
+the ports (section Cancellation factor, ECO design only).
+
+The residual unit scales the regenerated sum in its spare stage. It takes
+x = r >>> 7, the value that the frozen design subtracts, and forms
+rs = (n x) >>> 3 from two shifted copies of x:
+
+=====  ========  =============
+n      f         n x
+=====  ========  =============
+8      0         8x
+7      1         8x - x
+6      2         4x + 2x
+5      3         4x + x
+4      4 to 7    4x
+=====  ========  =============
+
+That is one 18-bit adder per part, with a two-way select in front of one
+input and a four-way select in front of the other, and -x taken as the
+inverse of x with a carry in. Both shifts round towards minus infinity, so
+n = 8 gives the frozen rs = r >>> 7 bit for bit, and for smaller n the
+result is at most one below floor(n r / 1024). We cut r to x before the
+multiply because the frozen partition keeps only bits 21 to 7 of the sum at
+the residual unit, so the ECO needs no new wires from the lanes. The
+reference model uses the same rule.
+
+A RUN reaches the partitions once the previous iteration has sent its last
+soft symbols, while that iteration's last block is still in the lanes, so
+the factor needs two registers per partition:
+
+===================  =====================  ==============================================
+register             unit                   loaded
+===================  =====================  ==============================================
+``run_factor[2:0]``  configuration decoder  with every RUN (kind 4), from f in
+                                            ``cfg_data[7:5]``
+``factor[2:0]``      residual unit          from ``run_factor`` when slot 0 of block 0 of
+                                            an iteration ends, with its regenerated sum
+===================  =====================  ==============================================
+
+Both hold the adder's selects (8x or 4x, and 0, x, 2x or -x) rather than
+f. Slot 0 of a block ends in the cycle in which the sequencer starts its
+despreading counter, 28 cycles after the block is accepted. Blocks are
+accepted at least 64 cycles apart, so the previous iteration's last slot
+has left the scaling stage by then, and the next RUN can't arrive before 47
+more blocks have been accepted. Neither register has a reset, because every iteration
+loads its own factor before its first slot is scaled.
+
+The ECO reads the port register of ``cfg_data[7:5]``, which the frozen
+partition already holds for table words, so no pin, port register or top
+signal changes. Synthesis of the whole partition with the flow's script
+gives the following (estimates before placement, on the frozen sources and
+on the patched copy):
+
+=====================================  ============  ============
+item                                   frozen        ECO
+=====================================  ============  ============
+cells                                  43,104        43,426
+flops                                  10,193        10,199
+standard-cell area                     13,512.8 um2  13,552.1 um2
+scaling stage, worst arrival at SS     no logic      489 ps
+=====================================  ============  ============
+
+The added cells are the two adders with their selects, mapped with the
+flow's Kogge-Stone carry trees, and the two factor registers. The residual
+unit synthesized alone grows by 446 cells and 48 um2, so we plan room for
+about 450 cells beside the chip buffers. The arrival comes from OpenSTA on
+that netlist with ideal clocks and no wires, from the ``factor`` register
+through the selects and the adder to ``scaled``. It leaves 309 ps of the
+period before uncertainty, derates and wires, so the stage is expected to
+keep the 200 ps that the frozen plan set aside.
+
+The ECO has its own make targets in ``eco/eco.mk``. They build the copy
+under ``build/eco`` with the case folder of the frozen design, in which the
+ECO cases of ``tests/cases_eco`` take the place of those of the same name.
+The ECO runs are the frozen runs followed by those of ``eco/runs.txt``.
+
+=====================  ==================================================================
+target                 result
+=====================  ==================================================================
+``eco-rtl``            the patched copy; fails when a patch does not apply exactly
+``eco-bench``          every ECO run, bit-exact against the model, ``N passed, M failed``
+``eco-cases``          ``tests/cases_eco`` from the model with ``--eco``
+``eco-cases-check``    the ECO cases are what the model writes, and every other frozen
+                       case gives the same words on the ECO design
+``eco-targets``        both latency budgets over every ECO run, the four-state reset
+                       simulation and the sustained iteration of the workload run
+=====================  ==================================================================
+
+The ECO cases are these. ``factor`` is the frozen case with the ECO's
+expected outputs (n = 4, 6 and 4 after a first iteration, with a few
+samples clipped so that the residual reaches both limits). ``factor_sweep``
+runs twelve iterations back to back on four positions in both frame slots,
+with n = 7, 4, 6, 8, 5, 4, 6 and 4 after the first iterations, so that n
+changes at every boundary and every RUN but the first reaches the
+partitions while the previous iteration is still in flight, behind a partition register write
+whose bits 7 to 5 look like another factor. ``factor_reset`` resets the
+block early in an iteration with n = 5, then offers the remaining decoder
+words of a cut position in the first cycle after reset and runs two
+positions with n = 4 and 6. Both run a second time with stalls, and so does
+``factor``.
 
 Verification
 ------------

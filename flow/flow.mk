@@ -35,7 +35,7 @@ partition-scan: $(partition_dir)/4_scan.odb
 partition-cts: $(partition_dir)/5_cts.odb
 partition-route: $(partition_dir)/6_route.odb
 partition-eco: $(partition_dir)/6_eco.odb
-partition-final: $(partition_dir)/6_final.odb $(partition_dir)/6_final.gds
+partition-final: $(partition_dir)/6_final.odb $(partition_dir)/6_final.gds $(partition_dir)/6_final.png
 partition-views: $(partition_views)
 partition-scan-check: $(partition_dir)/scan_check/scan_flush.done
 top-synth: $(top_dir)/1_synth.v
@@ -162,6 +162,10 @@ $(partition_dir)/6_final.gds: $(partition_dir)/6_final.odb flow/scripts/stream.p
 		-rd def_file=$(partition_dir)/6_final.def -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		-rd lef_files="$(partition_lefs)" -rd gds_files="$(partition_cell_gds)" -rd allow_empty="fakeram_.*" \
 		-rd out_file=$@)
+
+# picture of the routed partition
+$(partition_dir)/6_final.png: $(partition_dir)/6_final.odb flow/partition/image.py
+	$(call run,$(partition_dir)/6_final_image.log,$(PYTHON_EXE) flow/partition/image.py $(partition_dir)/6_final.def $@)
 
 # Partition views, one corner a session, from the functional SDC without the port drivers.
 $(partition_dir)/views/views.stamp: $(partition_dir)/6_final.odb FORCE
