@@ -290,6 +290,46 @@ top's ports carry the specification's delays: samples 366 ps,
 coefficients 407 ps and decoder LLRs 326 ps in, 326 ps out, and 407 ps in
 and 326 ps out for reset, scan enable and scan outputs.
 
+Placed contexts
+~~~~~~~~~~~~~~~
+
+The four copies of the partition see different wires and clock arrivals at
+their pins, so flat timing (``make flat-timing``) also times the boundary of
+each copy on its own. A path into a copy starts at a register or input port
+of the top and ends at a register of the copy, through one of its input
+pins. A path out of a copy starts at one of its registers and leaves through
+an output pin to a register or output port of the top. Setup is timed at SS
+and hold at FF, in both modes, and each entry below gives the worst slack in
+ps and the number of violating endpoints. The run writes the same table to
+``contexts.txt`` in its output folder, and it fails when any entry cannot be
+produced.
+
+The figures are from run r10, produced by ``make flat-timing`` on the r10
+final netlists and SPEF of both levels. They must be replaced with those of
+the latest flat timing run.
+
+========== ========== ============== ============== ============== ==============
+instance   direction  func setup     func hold      shift setup    shift hold
+========== ========== ============== ============== ============== ==============
+u_part0    into       237.9 / 0      8.4 / 0        9541.4 / 0     50.6 / 0
+u_part0    out        337.5 / 0      27.9 / 0       4480.1 / 0     35.8 / 0
+u_part1    into       302.8 / 0      26.3 / 0       9560.9 / 0     51.4 / 0
+u_part1    out        397.8 / 0      27.3 / 0       4462.6 / 0     31.6 / 0
+u_part2    into       298.7 / 0      25.6 / 0       9511.2 / 0     81.3 / 0
+u_part2    out        348.1 / 0      23.6 / 0       4469.0 / 0     31.0 / 0
+u_part3    into       280.1 / 0      45.8 / 0       9526.1 / 0     89.9 / 0
+u_part3    out        132.7 / 0      24.1 / 0       5699.3 / 0     51.5 / 0
+========== ========== ============== ============== ============== ==============
+
+In ``func`` every copy has 156 endpoints in and 39 to 48 out. The least setup
+slack, out of ``u_part3``, is its scan output driving the top's
+``scan_out[6]`` port, and the least hold slack is the sample port into
+``u_part0`` (``smp_data[12]``). In ``shift`` only four or five endpoints in
+each direction have constrained paths across the boundary, at the valid,
+start, ready and reset registers and the scan output of chain 4. The other scan
+connections through the lockup latches have none in this mode, so their
+shift timing is not covered by this table.
+
 Clocks, reset and modes
 -----------------------
 

@@ -13,6 +13,7 @@ FLAT_OUT ?= build/flat/$(notdir $(FLAT_TOP_DIR))
 FLAT_CLOCKS ?= propagated
 FLAT_LABEL ?= final
 FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_CONTEXTS ?= u_part0 u_part1 u_part2 u_part3
 flat_sessions := func.SS func.FF shift.SS shift.FF
 flat_inputs := $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
 
@@ -24,9 +25,44 @@ TOP_SCAN_OUT ?= build/flat/$(notdir $(FLAT_TOP_DIR))/scan_check
 .PRECIOUS: $(FLAT_OUT)/%/flat.stamp
 
 # One session for each mode and corner, with setup at SS and hold at FF.
-flat-timing: $(foreach session,$(flat_sessions),$(FLAT_OUT)/$(session)/summary.txt)
-	@cat $^ > $(FLAT_OUT)/summary.txt
+flat-timing: $(FLAT_OUT)/contexts.txt $(foreach session,$(flat_sessions),$(FLAT_OUT)/$(session)/summary.txt)
+	@cat $(filter %/summary.txt,$^) > $(FLAT_OUT)/summary.txt
+	@cat $(FLAT_OUT)/contexts.txt
 	@cat $(FLAT_OUT)/summary.txt
+
+# The sessions' boundary figures side by side, as a table for the specification. A context or
+# session without figures fails the target.
+flat_context_table := \
+	BEGIN { count = split(contexts, names, " ") } ; \
+	FNR == 1 { session++ ; heading[session] = $$1 " " $$2 } ; \
+	$$2 == "into" || $$2 == "out" { figure[$$1, $$2, session] = $$3 " / " $$4 } ; \
+	END { \
+		if (count == 0 || session != ARGC - 1) { print "FAIL boundary table: no contexts or an empty session" ; exit 1 } \
+		for (i = 1; i <= count; i++) for (d = 1; d <= 2; d++) for (s = 1; s <= session; s++) { \
+			direction = d == 1 ? "into" : "out" ; \
+			if (!((names[i], direction, s) in figure)) { print "FAIL boundary table: no " heading[s] " figures " direction " " names[i] ; exit 1 } \
+		} \
+		rule = sprintf("%-10s %-10s", "==========", "==========") ; \
+		line = sprintf("%-10s %-10s", "instance", "direction") ; \
+		for (s = 1; s <= session; s++) { rule = rule sprintf(" %-14s", "==============") ; line = line sprintf(" %-14s", heading[s]) } \
+		sub(/ +$$/, "", line) ; \
+		print "Boundary paths of the placed partitions, worst slack in ps / violating endpoints (" label ")\n" ; \
+		print rule ; print line ; print rule ; \
+		for (i = 1; i <= count; i++) for (d = 1; d <= 2; d++) { \
+			direction = d == 1 ? "into" : "out" ; \
+			line = sprintf("%-10s %-10s", names[i], direction) ; \
+			for (s = 1; s <= session; s++) line = line sprintf(" %-14s", figure[names[i], direction, s]) ; \
+			sub(/ +$$/, "", line) ; \
+			print line \
+		} \
+		print rule \
+	}
+
+$(FLAT_OUT)/contexts.txt: $(foreach session,$(flat_sessions),$(FLAT_OUT)/$(session)/summary.txt)
+	@awk -v contexts="$(FLAT_CONTEXTS)" -v label="$(FLAT_LABEL)" '$(flat_context_table)' \
+		$(foreach session,$(flat_sessions),$(FLAT_OUT)/$(session)/contexts.txt) > $@.new \
+		|| { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
 
 # Each session takes four threads, so that even under make -j they wait for each other.
 $(FLAT_OUT)/func.FF/summary.txt: | $(FLAT_OUT)/func.SS/summary.txt
@@ -34,7 +70,7 @@ $(FLAT_OUT)/shift.SS/summary.txt: | $(FLAT_OUT)/func.FF/summary.txt
 $(FLAT_OUT)/shift.FF/summary.txt: | $(FLAT_OUT)/shift.SS/summary.txt
 
 $(FLAT_OUT)/%/flat.stamp: FORCE
-	$(call stamp,$(FLAT_CLOCKS) $(FLAT_LABEL) $(FLAT_UNANNOTATED_LIMIT) $(FLAT_TOP_SPEF),$(flat_inputs) \
+	$(call stamp,$(FLAT_CLOCKS) $(FLAT_LABEL) $(FLAT_UNANNOTATED_LIMIT) $(FLAT_TOP_SPEF) $(FLAT_CONTEXTS),$(flat_inputs) \
 		flow/top/flat_timing.tcl constraints/herderite_pic.$(word 1,$(subst ., ,$*)).sdc)
 
 $(FLAT_OUT)/%/summary.txt: $(FLAT_OUT)/%/flat.stamp
@@ -43,7 +79,7 @@ $(FLAT_OUT)/%/summary.txt: $(FLAT_OUT)/%/flat.stamp
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 		FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 		FLAT_SDC=constraints/herderite_pic.$(word 1,$(subst ., ,$*)).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
-		FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) $(STA) flow/top/flat_timing.tcl)
+		FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_CONTEXTS="$(FLAT_CONTEXTS)" $(STA) flow/top/flat_timing.tcl)
 
 # Scan shift through every chain of the top's final netlist, with the partition netlist in its
 # four places. The inputs are hashed rather than made, so that the check never rebuilds a level.

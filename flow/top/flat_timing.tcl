@@ -271,6 +271,81 @@ foreach name $instances {
     dict set inside $name $paths
 }
 
+# Boundary paths of each placed partition: from the top into its registers through its input
+# pins, and from its registers through its output pins to the top. Every endpoint is listed once.
+# The path ends of one search are freed by the next, so each list is read before the next search.
+set context_names $::env(FLAT_CONTEXTS)
+if {![llength $context_names]} {
+    fail "no partition instances named for the boundary report"
+}
+set path_limit 100000
+set contexts {}
+foreach name $context_names {
+    set inst [sta::find_instance $name]
+    if {$inst eq "NULL" || [$inst is_leaf] || [get_name [$inst cell]] ne "pic_partition"} {
+        fail "boundary of $name: no partition instance of that name"
+    }
+    set cells [get_cells $name/*]
+    foreach direction {into out} {
+        if {$direction eq "into"} {
+            set filter [list -through [get_pins $name/* -filter "direction == input"] -to $cells]
+        } else {
+            set filter [list -from $cells -through [get_pins $name/* -filter "direction == output"]]
+        }
+        if {[catch {find_timing_paths -path_delay $delay {*}$filter -group_path_count $path_limit \
+                -endpoint_path_count 1} ends]} {
+            fail "boundary of $name, $direction: $ends"
+        }
+        if {[llength $ends] >= $path_limit} {
+            fail "boundary of $name, $direction: more than $path_limit endpoints"
+        }
+
+        set rows {}
+        set borrowed 0
+        set endpoints {}
+        set failing {}
+        foreach end $ends {
+            set slack [$end slack]
+            if {$slack == 0 && [$end is_latch_check]} {
+                incr borrowed
+                continue
+            }
+            set pin [get_full_name [$end pin]]
+            dict set endpoints $pin 1
+            if {$slack < 0} {
+                dict set failing $pin 1
+            }
+            lappend rows [list [picoseconds $slack] [get_full_name [get_property $end startpoint]] $pin]
+        }
+        if {![llength $rows]} {
+            fail "no $check paths $direction $name"
+        }
+        set rows [lsort -real -index 0 $rows]
+        dict set contexts $name $direction [dict create worst [lindex $rows 0 0] \
+            violations [dict size $failing] endpoints [dict size $endpoints] \
+            paths [list [lrange $rows 0 4] $borrowed]]
+    }
+}
+
+set handle [open $out_dir/contexts.txt w]
+puts $handle "$mode $check at $corner, boundary paths of the placed partitions ($label)\n"
+puts $handle [format "%-10s %-10s %10s %10s %10s" instance direction "slack ps" violating endpoints]
+dict for {name directions} $contexts {
+    dict for {direction figures} $directions {
+        puts $handle [format "%-10s %-10s %10s %10d %10d" $name $direction [dict get $figures worst] \
+            [dict get $figures violations] [dict get $figures endpoints]]
+    }
+}
+close $handle
+set handle [open $out_dir/contexts_paths.txt w]
+puts $handle "herderite_pic boundary $check timing, mode $mode, corner $corner ($label)\n"
+dict for {name directions} $contexts {
+    dict for {direction figures} $directions {
+        write_table $handle "worst paths $direction $name" [dict get $figures paths]
+    }
+}
+close $handle
+
 set parasitics [expr {$top_spef eq "none" ? "partitions only" : "top and partitions"}]
 set handle [open $out_dir/paths.txt w]
 puts $handle "herderite_pic flat $check timing, mode $mode, corner $corner ($label)"
