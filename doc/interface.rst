@@ -36,33 +36,33 @@ A chip is +1 or -1 and is stored as one bit, 0 for +1 and 1 for -1.
 Top-level ports
 ---------------
 
-====================  =====  =====  ========================================================
-port                  dir    side   use
-====================  =====  =====  ========================================================
-``clk``               in     north  the only clock
-``rst_n``             in     north  synchronous reset, active low
-``smp_data[31:0]``    in     west   one received subcarrier: Q in [31:16], I in [15:0]
-``smp_first``         in     west   start marker: the word is subcarrier 0 of a symbol
-``smp_position[2:0]`` in     west   symbol position q; read only with ``smp_first``
-``smp_valid``         in     west
-``smp_ready``         out    west
-``coef_data[63:0]``   in     west   packet word
-``coef_first``        in     west   start marker: the word is a packet header
-``coef_valid``        in     west
-``coef_ready``        out    west
-``llr_data[63:0]``    in     east   four users' decoder LLRs
-``llr_first``         in     east   start marker: the word is word 0 of a position
-``llr_position[2:0]`` in     east   symbol position q; read only with ``llr_first``
-``llr_valid``         in     east
-``llr_ready``         out    east
-``ext_data[31:0]``    out    east   one user's extrinsic LLRs and its tag
-``ext_first``         out    east   the word is user 0 of a block
-``ext_valid``         out    east
-``ext_ready``         in     east
-``scan_en``           in     south  scan shift enable, also the clock gates' test enable
-``scan_in[7:0]``      in     south  scan chain inputs
-``scan_out[7:0]``     out    south  scan chain outputs
-====================  =====  =====  ========================================================
+======================  =====  =====  ========================================================
+port                    dir    side   use
+======================  =====  =====  ========================================================
+``clk``                 in     north  the only clock
+``rst_n``               in     north  synchronous reset, active low
+``smp_data[31:0]``      in     west   one received subcarrier: Q in [31:16], I in [15:0]
+``smp_first``           in     west   start marker: the word is subcarrier 0 of a symbol
+``smp_position[2:0]``   in     west   symbol position q; read only with ``smp_first``
+``smp_valid``           in     west
+``smp_ready``           out    west
+``coef_data[63:0]``     in     west   packet word
+``coef_first``          in     west   start marker: the word is a packet header
+``coef_valid``          in     west
+``coef_ready``          out    west
+``llr_data[63:0]``      in     east   four users' decoder LLRs
+``llr_first``           in     east   start marker: the word is word 0 of a position
+``llr_position[2:0]``   in     east   symbol position q; read only with ``llr_first``
+``llr_valid``           in     east
+``llr_ready``           out    east
+``ext_data[31:0]``      out    east   one user's extrinsic LLRs and its tag
+``ext_first``           out    east   the word is user 0 of a block
+``ext_valid``           out    east
+``ext_ready``           in     east
+``scan_en``             in     south  scan shift enable, also the clock gates' test enable
+``scan_in[7:0]``        in     south  scan chain inputs
+``scan_out[7:0]``       out    south  scan chain outputs
+======================  =====  =====  ========================================================
 
 Every input is registered at the die edge with no logic in front of the
 first flop, and every output comes straight from a flop. The one exception
@@ -333,12 +333,12 @@ For an 8-bit LLR L, the soft value is ``S(L) = sign(L) * T(|L|)``, where
 soft bit tanh(L/2) of the reference documents with LLRs in quarters. The
 non-saturated entries are:
 
-====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
-a     0     1     2     3     4     5     6     7     8     9     10    11
-T     0     16    31    46    59    70    81    89    97    103   108   112
-a     12    13    14    15    16    17    18    19    20    21    22-24 25+
-T     115   118   120   121   122   123   124   125   125   126   126   127
-====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+a      0      1      2      3      4      5      6      7      8      9      10     11
+T      0      16     31     46     59     70     81     89     97     103    108    112
+a      12     13     14     15     16     17     18     19     20     21     22-24  25+
+T      115    118    120    121    122    123    124    125    125    126    126    127
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 The soft symbol of user u in block b is s = S(L_I) + j S(L_Q). It is zero
 in an iteration with the first-iteration flag, and for a user whose bit in
@@ -380,7 +380,7 @@ With w the weight word of user u and group g:
 The partition emits Bp(u) and sat18(D_I(u)), sat18(D_Q(u)).
 
 Extrinsic LLRs (top, per user u and block b)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -409,32 +409,32 @@ Every partition port is registered inside the partition with no logic
 between the pin and the flop, and every output comes from a flop. The top
 registers each port again beside the partition.
 
-====================  =====  ============================================================
-port                  dir    use
-====================  =====  ============================================================
-``clk``               in     clock
-``rst_n``             in     registered reset from the top, active low
-``smp_data[31:0]``    in     one sample of the partition's 384
-``smp_first``         in     the word is local subcarrier 0 of a symbol
-``smp_position[2:0]`` in     symbol position q, with ``smp_first``
-``smp_valid``         in
-``smp_ready``         out    low only in reset
-``cfg_data[63:0]``    in     table word, or a RUN or REG header unchanged
-``cfg_addr[7:0]``     in     table address, or the register address
-``cfg_kind[2:0]``     in     0 to 3 tables as in the TABLE header, 4 RUN, 5 REG
-``cfg_valid``         in
-``cfg_ready``         out    low only in reset
-``ss_data[31:0]``     in     soft symbols of users 2j (bits [15:0]) and 2j+1 ([31:16]),
-                             each Q in the upper and I in the lower byte
-``ss_valid``          in
-``ss_start``          in     word j = 0 of a block
-``ps_data[35:0]``     out    partial-sum word
-``ps_valid``          out
-``ps_start``          out    the bias word of user 0 of a block
-``scan_en``           in     scan shift enable
-``scan_in[7:0]``      in     scan chain inputs
-``scan_out[7:0]``     out    scan chain outputs
-====================  =====  ============================================================
+======================  =====  ============================================================
+port                    dir    use
+======================  =====  ============================================================
+``clk``                 in     clock
+``rst_n``               in     registered reset from the top, active low
+``smp_data[31:0]``      in     one sample of the partition's 384
+``smp_first``           in     the word is local subcarrier 0 of a symbol
+``smp_position[2:0]``   in     symbol position q, with ``smp_first``
+``smp_valid``           in
+``smp_ready``           out    low only in reset
+``cfg_data[63:0]``      in     table word, or a RUN or REG header unchanged
+``cfg_addr[7:0]``       in     table address, or the register address
+``cfg_kind[2:0]``       in     0 to 3 tables as in the TABLE header, 4 RUN, 5 REG
+``cfg_valid``           in
+``cfg_ready``           out    low only in reset
+``ss_data[31:0]``       in     soft symbols of users 2j (bits [15:0]) and 2j+1 ([31:16]),
+                               each Q in the upper and I in the lower byte
+``ss_valid``            in
+``ss_start``            in     word j = 0 of a block
+``ps_data[35:0]``       out    partial-sum word
+``ps_valid``            out
+``ps_start``            out    the bias word of user 0 of a block
+``scan_en``             in     scan shift enable
+``scan_in[7:0]``        in     scan chain inputs
+``scan_out[7:0]``       out    scan chain outputs
+======================  =====  ============================================================
 
 The partition accepts one word per cycle on ``smp_*`` and on ``cfg_*``
 whenever it is out of reset, so its ready outputs fall only in reset. The

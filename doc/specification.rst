@@ -220,19 +220,19 @@ All 34 memories are single-port ASAP7 fakeram macros behind the wrappers
 cycle after the read and is registered there with no logic in front. No
 read of a word that is being written is ever used.
 
-=========  ==============================  ===========================================  ========================
-level      instances                       content                                      access
-=========  ==============================  ===========================================  ========================
-partition  ``u_chipbuf0`` to ``u_chipbuf2`` 8 positions x 96 words of 4 samples          one read per slot
-           (256 x 128)                                                                  sample writes in the
-                                                                                        other cycles
-partition  ``u_chan``, ``u_weight``        h or w of 4 users and one group per word,    one read per cycle
-           (256 x 64)                      96 words per frame slot, 2 frame slots       during an iteration
-partition  ``u_code0``, ``u_code1``        chips of all users for two subcarriers,      one read per two slots
-           (256 x 64)                      192 words, one table per frame slot
-top        ``u_llrbuf0`` to ``u_llrbuf5``  8 positions x 48 blocks x 4 words of 8       one read per soft-symbol
-           (256 x 128)                     users' I and Q LLRs                          word, 16 per block
-=========  ==============================  ===========================================  ========================
+=========  =================================  ===========================================  ========================
+level      instances                          content                                      access
+=========  =================================  ===========================================  ========================
+partition  ``u_chipbuf0`` to ``u_chipbuf2``   8 positions x 96 words of 4 samples          one read per slot
+           (256 x 128)                                                                     sample writes in the
+                                                                                           other cycles
+partition  ``u_chan``, ``u_weight``           h or w of 4 users and one group per word,    one read per cycle
+           (256 x 64)                         96 words per frame slot, 2 frame slots       during an iteration
+partition  ``u_code0``, ``u_code1``           chips of all users for two subcarriers,      one read per two slots
+           (256 x 64)                         192 words, one table per frame slot
+top        ``u_llrbuf0`` to ``u_llrbuf5``     8 positions x 48 blocks x 4 words of 8       one read per soft-symbol
+           (256 x 128)                        users' I and Q LLRs                          word, 16 per block
+=========  =================================  ===========================================  ========================
 
 Capacity: the chip buffers hold 8 x 96 = 768 words in 3 x 256, the LLR
 buffers 8 x 192 = 1,536 words in 6 x 256, and each table 192 words in 256.

@@ -136,7 +136,7 @@ on the same build gives:
     OPEN  record       0 of 1 items passed
     SIGNOFF PARTIAL herderite_pic (not signed off): 3 passed; open: slack, clocks, record
 
- The comparison with the RTL pairs every
+The comparison with the RTL pairs every
 register, the grid breaks no width rule in the windows drawn, and the
 partition's GDS is the one that its own run r08 passed. Hold passes at
 every corner (+1.2 ps at FF). The misses are the four setup paths and the
