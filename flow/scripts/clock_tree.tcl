@@ -52,7 +52,11 @@ proc tree_leaves {root} {
 # Each detached clock pin gets a BUFx12 of its own, fed from the net that feeds the leaf buffer
 # nearest to it, so that it is clocked with the leaf registers. On a shared leaf net the pin's load
 # would make it late and slow that leaf's registers too. The buffer stands beside that leaf buffer.
-proc clock_at_leaves {detached} {
+# With an advance (ps), the buffer then climbs the tree, one buffer at a time, until the pin is
+# clocked at least that much ahead of the leaf's registers. It stands beside the buffer whose
+# input it shares, so that the long wire to the pin is its own and the tree's nets above the leaves
+# take no more than its input pin.
+proc clock_at_leaves {detached {advance 0}} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     foreach entry $detached {
@@ -82,6 +86,37 @@ proc clock_at_leaves {detached} {
         $buffer setPlacementStatus PLACED
         utl::info FLW 60 [format "%s clocked beside %s, %.1f um away" [[$pin getInst] getName] [$leaf getName] \
             [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+        if {$advance <= 0} {
+            continue
+        }
+
+        # ahead of the leaf
+        estimate_parasitics -placement
+        set sta_pin [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set register [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                break
+            }
+        }
+        set goal [expr {[get_property $register arrival_max_rise] - $advance}]
+        set input [$buffer findITerm A]
+        set levels 0
+        while {[get_property $sta_pin arrival_max_rise] > $goal} {
+            set driver [[$input getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set upper [[[$driver getInst] findITerm A] getNet]
+            $input disconnect
+            $input connect $upper
+            $buffer setLocation {*}[[$driver getInst] getLocation]
+            incr levels
+            estimate_parasitics -placement
+        }
+        utl::info FLW 71 [format "%s clocked %d levels up, %.1f ps ahead of %s's registers" [[$pin getInst] getName] \
+            $levels [expr {[get_property $register arrival_max_rise] - [get_property $sta_pin arrival_max_rise]}] \
+            [$leaf getName]]
     }
 }
 
@@ -147,4 +182,168 @@ proc split_spread_leaves {limit} {
         incr split
     }
     utl::info FLW 61 "$split tree buffers drive registers spread over $limit um, and were split"
+}
+
+# Clock tree nodes: each buffer and clock gate below the clock's root net, with its input pin, its
+# parent node ("" below the root) and its register clock pins. The builder's dummy loads, buffers
+# with no output net, are left out.
+proc tree_nodes {root} {
+    set nodes {}
+    set nets [list [list $root ""]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net parent
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set output [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                set output [[$inst findITerm GCLK] getNet]
+            } else {
+                if {$parent ne "" && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set registers [dict get $nodes $parent registers]
+                    dict set nodes $parent registers [lappend registers $iterm]
+                }
+                continue
+            }
+            if {$output eq "NULL" || [dict exists $nodes $inst]} {
+                continue
+            }
+            dict set nodes $inst [dict create input $iterm parent $parent registers {}]
+            lappend nets [list $output $inst]
+        }
+    }
+    return $nodes
+}
+
+# Mean clock arrival (ps, at the given corner) of the register clock pins below each node that
+# drives registers directly.
+proc leaf_arrivals {nodes corner} {
+    lassign [::clock_arrival::measure clk] name latencies means
+    set arrival {}
+    dict for {pin corners} $latencies {
+        dict set arrival [sta::sta_to_db_pin $pin] [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set leaves {}
+    dict for {inst node} $nodes {
+        set times {}
+        foreach iterm [dict get $node registers] {
+            if {[dict exists $arrival $iterm]} {
+                lappend times [dict get $arrival $iterm]
+            }
+        }
+        if {[llength $times]} {
+            dict set leaves $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+    }
+    return $leaves
+}
+
+# Puts a chain of delay buffers in front of a node's input pin, beside the node.
+proc pad_node {inst stages master} {
+    set block [ord::get_db_block]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    set net [$input getNet]
+    $input disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name clkpad_[incr ::clock_pads]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $input connect $net
+}
+
+# A node that drives registers beside other tree nodes gives its registers a leaf buffer of their
+# own, so that they can be delayed apart from the nodes below.
+proc split_mixed_nodes {nodes master} {
+    set block [ord::get_db_block]
+    set split 0
+    dict for {inst node} $nodes {
+        set registers [dict get $node registers]
+        if {![llength $registers]} {
+            continue
+        }
+        set children 0
+        dict for {other entry} $nodes {
+            if {[dict get $entry parent] eq $inst} {
+                incr children
+                break
+            }
+        }
+        if {!$children} {
+            continue
+        }
+        set name clkleaf_[incr ::clock_pads]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [[lindex $registers 0] getNet]
+        [$buffer findITerm Y] connect $output
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr split
+    }
+    utl::info FLW 63 "$split tree nodes drive registers beside other nodes, and gave them a leaf buffer"
+}
+
+# Balances the register leaves of the tree below the root net at one corner, against the latest
+# leaf. Every earlier leaf gets delay stages, placed as high in the tree as all the leaves below
+# allow, so that few are needed. Stages are rounded down, so that no leaf passes the target, and
+# added in rounds, each on the arrivals left by the round before. Returns the target.
+proc balance_tree {root corner stage_delay master} {
+    split_mixed_nodes [tree_nodes $root] $master
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals [tree_nodes $root] $corner]
+    set sorted [lsort -real [dict values $leaves]]
+    set target [lindex $sorted end]
+    utl::info FLW 62 [format "%d leaves from %.1f to %.1f ps at %s" [dict size $leaves] [lindex $sorted 0] \
+        $target $corner]
+
+    foreach round {1 2 3} {
+        set nodes [tree_nodes $root]
+        set leaves [leaf_arrivals $nodes $corner]
+        set need {}
+        dict for {inst arrival} $leaves {
+            set value [expr {$target - $arrival}]
+            while {$inst ne ""} {
+                if {![dict exists $need $inst] || [dict get $need $inst] > $value} {
+                    dict set need $inst $value
+                }
+                set inst [dict get $nodes $inst parent]
+            }
+        }
+        set added 0
+        dict for {inst value} $need {
+            set stages [expr {int(floor($value / $stage_delay))}]
+            set parent [dict get $nodes $inst parent]
+            if {$parent ne ""} {
+                set stages [expr {$stages - int(floor([dict get $need $parent] / $stage_delay))}]
+            }
+            if {$stages > 0} {
+                pad_node $inst $stages $master
+                incr added $stages
+            }
+        }
+        estimate_parasitics -placement
+        utl::info FLW 64 "round $round: $added delay stages of $master"
+    }
+    set leaves [leaf_arrivals [tree_nodes $root] $corner]
+    set sorted [lsort -real [dict values $leaves]]
+    utl::info FLW 65 [format "%d leaves now from %.1f to %.1f ps at %s" [dict size $leaves] [lindex $sorted 0] \
+        [lindex $sorted end] $corner]
+    return $target
 }

@@ -29,10 +29,123 @@ set_dont_use $dont_use_cells
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
-clock_at_leaves $sram_clocks
 split_spread_leaves 30
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The builder's tree spread the registers over 130 ps at SS, and put the port registers at the
+# die's edges about 70 ps after the registers' mean, which is the reference of the port budgets
+# (run r10). Delay stages bring every leaf to the latest one.
+balance_tree [[[ord::get_db_block] findBTerm clk] getNet] SS 26 BUFx4_ASAP7_75t_L
+
+# The LLR buffers are clocked at least 100 ps ahead of the registers at SS, about 50 ps at FF.
+# Clocked with the registers, each buffer input took about six hold buffers (run r10): the
+# buffer's own hold time is 50 ps, its clock came up to 60 ps after the registers that launch its
+# inputs, and the derate adds about 30 ps. Twice as far ahead, their read paths took the hold
+# buffers instead, since the data leaves the buffer's output pins straight for the registers.
+clock_at_leaves $sram_clocks 100
+estimate_parasitics -placement
+
+# Scan chains in clock order. The scan stage stitched each chain in bands by place, so that it
+# crossed between leaves of the tree at most links, and each such link took hold buffers for the
+# derate on the clock paths that its two flops don't share (4,369 scan links in run r10). Each
+# chain keeps its flops, its head and its last flop, and takes the rest leaf by leaf, the leaves
+# in order of distance from the flop before and the flops within a leaf likewise.
+set block [ord::get_db_block]
+set chains {}
+set report [open $results/reports/4_scan_chains.txt r]
+while {[gets $report line] >= 0} {
+    if {[regexp {^chain (\d+) } $line -> chain]} {
+        dict set chains $chain {}
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 73 "scan chain report names $name, which the database does not hold"
+        }
+        dict lappend chains $chain $inst
+    }
+}
+close $report
+proc nearest {members x y} {
+    set best ""
+    foreach member $members {
+        lassign $member item member_x member_y
+        set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $member]
+        }
+    }
+    return [lindex $best 1]
+}
+proc leaf_links {orders} {
+    set links 0
+    dict for {chain order} $orders {
+        for {set k 1} {$k < [llength $order]} {incr k} {
+            if {[[[lindex $order $k] findITerm CLK] getNet] ne [[[lindex $order [expr {$k - 1}]] findITerm CLK] getNet]} {
+                incr links
+            }
+        }
+    }
+    return $links
+}
+set before [leaf_links $chains]
+set orders {}
+dict for {chain flops} $chains {
+    set head [lindex $flops 0]
+    set last [lindex $flops end]
+    set leaves {}
+    foreach inst [lrange $flops 1 end-1] {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[$inst getLocation]]
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+        set x 0
+        set y 0
+        foreach member $members {
+            set x [expr {$x + [lindex $member 1] / [llength $members]}]
+            set y [expr {$y + [lindex $member 2] / [llength $members]}]
+        }
+        lappend groups [list $members $x $y]
+    }
+    lassign [$head getLocation] x y
+    set order [list $head]
+    while {[llength $groups]} {
+        set group [nearest $groups $x $y]
+        set groups [lsearch -all -inline -not -exact $groups $group]
+        set members [lindex $group 0]
+        while {[llength $members]} {
+            set member [nearest $members $x $y]
+            set members [lsearch -all -inline -not -exact $members $member]
+            lassign $member inst x y
+            lappend order $inst
+        }
+    }
+    lappend order $last
+    for {set k 1} {$k < [llength $order]} {incr k} {
+        set scan_input [[lindex $order $k] findITerm SI]
+        $scan_input disconnect
+        $scan_input connect [[[lindex $order [expr {$k - 1}]] findITerm QN] getNet]
+    }
+    dict set orders $chain $order
+}
+utl::info FLW 72 "scan links between clock leaves: $before before, [leaf_links $orders] after"
+
+# The chain report of the tree stage: the scan stage's, with the new order and without the
+# wire length.
+set report [open $results/reports/4_scan_chains.txt r]
+set out [open $results/reports/5_cts_scan_chains.txt w]
+while {[gets $report line] >= 0} {
+    if {[regexp {^chain (\d+) } $line -> chain]} {
+        puts $out [regsub { wire \d+} $line {}]
+        foreach inst [dict get $orders $chain] {
+            puts $out "  [$inst getName]"
+        }
+    } elseif {![regexp {^  (\S+)$} $line]} {
+        puts $out $line
+    }
+}
+close $report
+close $out
 
 # Partition clock feed. A partition's registers see its pin's clock a mean of 290 ps later at SS
 # (the midpoint of its view's min and max clock tree paths), so its pins must be clocked that much

@@ -17,7 +17,7 @@ FLAT_CONTEXTS ?= u_part0 u_part1 u_part2 u_part3
 flat_sessions := func.SS func.FF shift.SS shift.FF
 flat_inputs := $(FLAT_TOP_NETLIST) $(filter-out none,$(FLAT_TOP_SPEF)) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
 
-TOP_CHAINS ?= $(FLAT_TOP_DIR)/reports/4_scan_chains.txt
+TOP_CHAINS ?= $(FLAT_TOP_DIR)/reports/5_cts_scan_chains.txt
 PARTITION_CHAINS ?= $(FLAT_PARTITION_DIR)/reports/4_scan_chains.txt
 TOP_SCAN_OUT ?= build/flat/$(notdir $(FLAT_TOP_DIR))/scan_check
 

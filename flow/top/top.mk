@@ -110,3 +110,25 @@ $(top_dir)/6_final.gds: $(top_dir)/6_final.odb $(PARTITION_GDS) $(PARTITION_LEF)
 		-rd def_file=$(top_dir)/6_final.def -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		-rd lef_files="$(partition_lefs) $(abspath $(PARTITION_LEF))" -rd gds_files="$(PARTITION_GDS) $(partition_cell_gds)" \
 		-rd allow_empty="fakeram_.*" -rd out_file=$@)
+
+# Clock arrival per register group at SS, TT and FF: the tree stage on placement estimates, the
+# final database on its extraction. The inputs are hashed rather than made.
+PARTITION_TYPICAL_LIB ?= $(dir $(PARTITION_LIB))pic_partition_tt.lib
+clock_report_libs := $(PARTITION_LIB) $(PARTITION_TYPICAL_LIB) $(PARTITION_FAST_LIB)
+clock_spef.5_cts :=
+clock_spef.6_final := $(top_dir)/6_final.spef $(top_dir)/6_final.spef $(top_dir)/6_final.spef
+
+.PHONY: top-clock-report
+.PRECIOUS: $(top_dir)/reports/%_clocks.stamp
+
+top-clock-report: $(top_dir)/reports/5_cts_clocks.rpt $(top_dir)/reports/6_final_clocks.rpt
+	@cat $^
+
+$(top_dir)/reports/%_clocks.stamp: FORCE
+	$(call stamp,,$(top_dir)/$*.odb $(clock_spef.$*) $(clock_report_libs) flow/scripts/clock_report.tcl \
+		$(openroad_stages) $(top_sdc))
+
+$(top_dir)/reports/%_clocks.rpt: $(top_dir)/reports/%_clocks.stamp
+	$(call run,$(top_dir)/reports/$*_clocks.log,env ODB=$(top_dir)/$*.odb SDC_FILES="$(top_sdc)" \
+		CORNERS="SS TT FF" PARTITION_LIBS="$(clock_report_libs)" SPEF="$(clock_spef.$*)" OUT=$@ \
+		$(OPENROAD) flow/scripts/clock_report.tcl)
