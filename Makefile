@@ -9,6 +9,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include flow/top/top.mk
+include flow/handoff.mk
 include flow/top/flat.mk
 include tests/targets/targets.mk
 include flow/top/hold.mk
