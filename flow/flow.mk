@@ -157,7 +157,12 @@ partition_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 partition_cell_gds := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(partition_dir)/6_final.gds: $(partition_dir)/6_final.odb flow/scripts/stream.py
+# The GDS is hashed against its inputs' content, like the stages, since a checkout laid anew gives
+# every script a new date.
+$(partition_dir)/6_final_gds.stamp: $(partition_dir)/6_final.odb FORCE
+	$(call stamp,,$(partition_dir)/6_final.def flow/scripts/stream.py $(partition_lefs) $(partition_cell_gds))
+
+$(partition_dir)/6_final.gds: $(partition_dir)/6_final_gds.stamp
 	$(call run,$(partition_dir)/6_final_gds.log,$(KLAYOUT) -zz -r flow/scripts/stream.py -rd design=pic_partition \
 		-rd def_file=$(partition_dir)/6_final.def -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		-rd lef_files="$(partition_lefs)" -rd gds_files="$(partition_cell_gds)" -rd allow_empty="fakeram_.*" \

@@ -243,24 +243,68 @@ proc leaf_arrivals {nodes corner} {
     return $leaves
 }
 
-# Puts a chain of delay buffers in front of a node's input pin, beside the node.
-proc pad_node {inst stages master} {
+# Puts a chain of buffers in front of a node's input pin, one at each of the given places.
+proc chain_in_front {inst master places} {
     set block [ord::get_db_block]
     set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
     set net [$input getNet]
     $input disconnect
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    foreach place $places {
         set name clkpad_[incr ::clock_pads]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
-        $buffer setLocation {*}[$inst getLocation]
+        $buffer setLocation {*}$place
         $buffer setPlacementStatus PLACED
         set net $output
     }
     $input connect $net
+}
+
+# Delay stages in front of a node, beside it.
+proc pad_node {inst stages master} {
+    chain_in_front $inst $master [lrepeat $stages [$inst getLocation]]
+}
+
+# A tree wire longer than the limit (um, from the driving node to the driven one) gets repeaters
+# spaced evenly along it, x first. The builder runs such wires from the column through the channels
+# to the leaves at the die's edges, and routed they came out about 60 ps slower at FF than the
+# placement estimate that the balance works from (run r11).
+proc repeat_long_wires {root limit master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nodes [tree_nodes $root]
+    set added 0
+    dict for {inst node} $nodes {
+        set parent [dict get $node parent]
+        if {$parent eq ""} {
+            continue
+        }
+        lassign [$parent getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set dx [expr {$x1 - $x0}]
+        set dy [expr {$y1 - $y0}]
+        set length [expr {(abs($dx) + abs($dy)) / double($dbu)}]
+        set count [expr {int(ceil($length / $limit)) - 1}]
+        if {$count < 1} {
+            continue
+        }
+        set places {}
+        for {set k 1} {$k <= $count} {incr k} {
+            set along [expr {double($k) / ($count + 1) * (abs($dx) + abs($dy))}]
+            if {$along <= abs($dx)} {
+                lappend places [list [expr {round($x0 + ($dx < 0 ? -$along : $along))}] $y0]
+            } else {
+                set rest [expr {$along - abs($dx)}]
+                lappend places [list $x1 [expr {round($y0 + ($dy < 0 ? -$rest : $rest))}]]
+            }
+        }
+        chain_in_front $inst $master $places
+        incr added $count
+    }
+    estimate_parasitics -placement
+    utl::info FLW 74 "$added repeaters on tree wires longer than $limit um"
 }
 
 # A node that drives registers beside other tree nodes gives its registers a leaf buffer of their

@@ -35,7 +35,8 @@ estimate_parasitics -placement
 
 # The builder's tree spread the registers over 130 ps at SS, and put the port registers at the
 # die's edges about 70 ps after the registers' mean, which is the reference of the port budgets
-# (run r10). Delay stages bring every leaf to the latest one.
+# (run r10). Repeaters break its long wires, and delay stages bring every leaf to the latest one.
+repeat_long_wires [[[ord::get_db_block] findBTerm clk] getNet] 60 BUFx8_ASAP7_75t_L
 balance_tree [[[ord::get_db_block] findBTerm clk] getNet] SS 26 BUFx4_ASAP7_75t_L
 
 # The LLR buffers are clocked at least 100 ps ahead of the registers at SS, about 50 ps at FF.

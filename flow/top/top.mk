@@ -105,7 +105,11 @@ $(top_dir)/6_final.odb: $(top_dir)/6_final.stamp
 
 # The top's GDS takes the partitions from the partition's own GDS and the cells from the platform.
 # The LLR buffers stay empty as black boxes, as the partition's SRAMs do.
-$(top_dir)/6_final.gds: $(top_dir)/6_final.odb $(PARTITION_GDS) $(PARTITION_LEF) flow/top/stream.py
+$(top_dir)/6_final_gds.stamp: $(top_dir)/6_final.odb $(PARTITION_GDS) FORCE
+	$(call stamp,,$(top_dir)/6_final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/top/stream.py $(partition_lefs) \
+		$(partition_cell_gds))
+
+$(top_dir)/6_final.gds: $(top_dir)/6_final_gds.stamp
 	$(call run,$(top_dir)/6_final_gds.log,$(KLAYOUT) -zz -r flow/top/stream.py -rd design=herderite_pic \
 		-rd def_file=$(top_dir)/6_final.def -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 		-rd lef_files="$(partition_lefs) $(abspath $(PARTITION_LEF))" -rd gds_files="$(PARTITION_GDS) $(partition_cell_gds)" \
