@@ -7,7 +7,7 @@ source flow/scripts/constraints.tcl
 source flow/scripts/stages.tcl
 read_liberty -corner SS $::env(PARTITION_LIB)
 read_liberty -corner FF $::env(PARTITION_FAST_LIB)
-read_db $results/6_route.odb
+read_db $results/6_eco.odb
 set ::clock_tree_built 1
 read_stage_constraints $::env(SDC_FILES)
 

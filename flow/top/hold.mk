@@ -3,11 +3,11 @@
 # report never rebuilds a level.
 
 HOLD_OUT ?= $(top_dir)/reports
-hold_stages := 5_cts 6_route
+hold_stages := 5_cts 6_eco
 
-# The routed database is timed on the final stage's extraction, which is of the same routes.
+# The ECO database is timed on the final stage's extraction, which is of the same routes.
 hold_spef.5_cts :=
-hold_spef.6_route := $(top_dir)/6_final.spef
+hold_spef.6_eco := $(top_dir)/6_final.spef
 
 .PHONY: top-hold-report
 .PRECIOUS: $(HOLD_OUT)/%_hold_buffers.stamp

@@ -17,7 +17,7 @@ top_corner_views := $(PARTITION_LIB) $(PARTITION_FAST_LIB)
 PARTITION_CELL_MW ?= 100
 TOP_CELL_MW ?= 50
 
-.PHONY: top-floorplan top-pdn top-place top-ir top-image top-scan top-cts top-route top-final
+.PHONY: top-floorplan top-pdn top-place top-ir top-image top-scan top-cts top-route top-eco top-final
 
 top-floorplan: $(top_dir)/2_floorplan.odb
 top-pdn: $(top_dir)/3_pdn.odb
@@ -27,6 +27,7 @@ top-image: $(top_dir)/4_place.png
 top-scan: $(top_dir)/4_scan.odb
 top-cts: $(top_dir)/5_cts.odb
 top-route: $(top_dir)/6_route.odb
+top-eco: $(top_dir)/6_eco.odb
 top-final: $(top_dir)/6_final.odb $(top_dir)/6_final.gds $(top_dir)/6_final.png
 
 # top floorplan: die, partitions, LLR buffers, keep-out, pins, taps
@@ -93,10 +94,17 @@ $(top_dir)/6_route.odb: $(top_dir)/6_route.stamp
 	$(call run,$(top_dir)/6_route.log,env RESULTS=$(top_dir) SDC_FILES="$(top_sdc)" PARTITION_LIB=$(PARTITION_LIB) \
 		PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) $(OPENROAD_BACKEND) flow/top/route.tcl)
 
+# ECO on the routed database: the last setup and hold misses, by sizing and hold buffers, with
+# only the changed nets routed again. With nothing to mend it passes the database on unchanged.
+$(top_dir)/6_eco.stamp: $(top_dir)/6_route.odb FORCE
+	$(call stamp,,$< $(top_corner_views) flow/top/eco.tcl $(openroad_stages) $(top_sdc))
+
+$(top_dir)/6_eco.odb: $(top_dir)/6_eco.stamp
+	$(call run,$(top_dir)/6_eco.log,env RESULTS=$(top_dir) SDC_FILES="$(top_sdc)" PARTITION_LIB=$(PARTITION_LIB) \
+		PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) $(OPENROAD_BACKEND) flow/top/eco.tcl)
+
 # top final database, DEF, netlist, SPEF and extracted timing
-# An ECO stage on the routed database is left out: its detailed route stopped on DRT-1231, and its
-# Vt swaps opened the swapped cells' nets (run r10).
-$(top_dir)/6_final.stamp: $(top_dir)/6_route.odb FORCE
+$(top_dir)/6_final.stamp: $(top_dir)/6_eco.odb FORCE
 	$(call stamp,,$< $(top_corner_views) flow/top/finish.tcl $(openroad_stages) $(top_sdc))
 
 $(top_dir)/6_final.odb: $(top_dir)/6_final.stamp
