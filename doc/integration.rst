@@ -13,12 +13,12 @@ and the plan behind the figures below in the design specification.
 
 These notes give what the chip team needs to place the block. Every figure
 names the run that made it. The partition figures come from run r08, which
-is signed off. The top figures come from run r10, which is not signed off. Its
-sign-off run misses setup by 11.8 ps at SS on four internal paths, and its port
-registers lie up to 73.1 ps from the clock reference against a limit of
-40.7 ps (see `Clock`_). The top's clock tree is being rebuilt for that, so
-the top figures of run r10 below will change with the next top run, the
-clock and timing figures most.
+is signed off and was signed off again in run r11 on a re-streamed GDS. The
+top figures come from run r11, which rebuilt the top's clock tree from the
+placed database of run r10, so the floorplan, pins and placement of run r10
+still hold. Run r11 brought every port register within the sign-off limit
+of the clock reference (see `Clock`_). Its sign-off result is given in the
+README.
 
 Outline
 -------
@@ -26,8 +26,8 @@ Outline
 The die is a 3:2 landscape rectangle fixed at RTL freeze. A column of top
 logic runs north to south through the middle, with three LLR SRAMs at each
 end, and the partitions sit in pairs on its two sides. The table gives the
-placement of run r10 in microns, with the origin at the die's south-west
-corner.
+placement of run r10, which run r11 keeps, in microns, with the origin at
+the die's south-west corner.
 
 ==============================  =====================================================
 item                            placement (run r10)
@@ -142,19 +142,22 @@ The static IR limit is 3% of the supply on each rail, from the feed points
 to the cells. The drops of the two levels add, so the design specification
 gives 0.6% to the partition and 2.4% to the top. The analysis is at 0.70 V.
 
-==============  ===================  ====================  ==============
-rail            partition (run r08)  top (run r10)         sum, limit 3%
-==============  ===================  ====================  ==============
-VDD             0.249%               2.04% (14.3 mV)       2.29%
-VSS             0.249%               1.64% (11.5 mV)       1.89%
-budget          0.6%                 2.4%                  3%
-==============  ===================  ====================  ==============
+==============  ===================  ======================  ==============
+rail            partition (run r08)  top (run r11, pre-ECO)  sum, limit 3%
+==============  ===================  ======================  ==============
+VDD             0.249%               2.04% (14.3 mV)         2.29%
+VSS             0.249%               1.64% (11.5 mV)         1.89%
+budget          0.6%                 2.4%                    3%
+==============  ===================  ======================  ==============
 
-The top's worst VDD point is at LLR SRAM 3, near (173.2, 43.0), and its
-worst VSS point in ``u_part3``. Sign-off puts the block's power at 471 mW on
-the testbench's workload at 814 ps (run r10), 459 mW of it in the partitions
-and the LLR SRAMs. The SRAMs count at the specification's 7 mW for each
-256 x 128 and 4 mW for each 256 x 64.
+The top's figures come from the sign-off run of run r11 on its routed
+database before the top's ECO, which changed 35 cells. They equal those of
+run r10, in which the worst VDD point was at LLR SRAM 3, near (173.2, 43.0),
+and the worst VSS point in ``u_part3``. Sign-off puts the block's power at
+472 mW on the testbench's workload at 814 ps (run r11 before the ECO),
+against 471 mW in run r10, of which 459 mW were in the partitions and the
+LLR SRAMs. The SRAMs count at the specification's 7 mW for each 256 x 128
+and 4 mW for each 256 x 64.
 
 Clock
 -----
@@ -168,33 +171,35 @@ the partition's own insertion delay.
 The port budgets count from the mean clock arrival over all the top's
 registers, not from the edge at the ``clk`` pin. The SDC takes it with
 ``at_mean_arrival clk``, which refers every port delay to the register
-whose arrival is nearest that mean at every corner (in run r10
-``u_port3.part_cfg_data[8]``). For the chip, this mean is the block's
-insertion delay. The chip's tree should treat ``clk`` as a sink with this
+whose arrival is nearest that mean at each corner. In the sign-off of run
+r11 these are ``u_soft_store.g_row[18].word[2]`` at SS,
+``u_port1.part_cfg_data[23]`` at TT and ``u_llr_writer.even_word[6]`` at FF.
+For the chip, this mean is the block's insertion delay. The chip's tree should treat ``clk`` as a sink with this
 delay, so that the chip registers that exchange data with the block are
 clocked together with its reference and the budgets below apply to their
 paths.
 
 The figures are arrivals in ps after the edge at the ``clk`` pin, from run
-r10's final database with its extracted parasitics. The partitions'
-insertion delays come from their run r08 timing views.
+r11's final database (after the top's ECO) with its extracted parasitics.
+The partitions' insertion delays come from their run r08 timing views.
 
 ======  ===============  ===============  ================  ==================  ===================
-corner  mean over the    top registers,   port registers    partition ``clk``   partition registers
-        top registers    earliest to      against the       pins                after their pin
-        (reference)      latest           reference
+corner  reference        top registers,   port registers    partition ``clk``   partition registers
+        register         earliest to      against the       pins                after their pin
+                         latest           reference                             (run r08)
 ======  ===============  ===============  ================  ==================  ===================
-SS      462.5            407.3 to 535.5   -54.2 to +73.1    168.0 to 172.8      230.3 to 353.8
-TT      350.9            311.7 to 408.3   -38.2 to +57.5    127.3 to 132.2      174.9 to 276.5
-FF      290.1            257.3 to 337.9   -29.1 to +48.0    105.9 to 110.5      142.7 to 233.1
+SS      572.7            547.5 to 612.3   -16.0 to +39.6    249.6 to 257.9      230.3 to 353.8
+TT      432.1            413.5 to 472.2   -11.0 to +32.7    190.5 to 198.9      174.9 to 276.5
+FF      353.1            338.0 to 394.8   -9.0 to +28.4     157.6 to 165.5      142.7 to 233.1
 ======  ===============  ===============  ================  ==================  ===================
 
 Sign-off holds every port register to within 40.7 ps (5% of the period) of
-the reference. Run r10 misses this at every corner (73.1 ps at SS, 57.5 ps
-at TT and 48.0 ps at FF), because its port registers at the die's edges sit
-late on the tree. The tree is being rebuilt to bring them to the mean,
-which will also move the mean itself. Until then these figures are only
-good for planning.
+the reference. Run r11 meets this at every corner, with 39.6 ps at SS,
+32.7 ps at TT and 28.4 ps at FF. The latest port registers are the output
+queue's read pointers on the east side, whose clock leaf ends a long wire
+through the channel east of the keep-out, so they leave only 1.1 ps of the
+limit at SS. Every west-edge port register lies within 16.0 ps of the
+reference at SS.
 
 The corners are SS (0.63 V, 100 C) for setup, FF (0.77 V, 0 C) for hold,
 and TT (0.70 V, 25 C). The SDC drives ``clk``, like every input, with a
@@ -236,6 +241,10 @@ The SDC also sets 25 ps of setup and 8 ps of hold uncertainty, a derate of
 BUFx4_ASAP7_75t_R driving every input and 10 fF on every output. In
 ``shift`` every port has 4,000 ps outside, in and out, at the 10 ns period.
 
+The minimum input delay of 0 ps from the reference costs hold buffers in
+front of the port registers, 1,045 of the top's 4,994 in run r11 (on the
+routed database with the final parasitics).
+
 Reset
 -----
 
@@ -266,8 +275,13 @@ every clock gate, and ``func`` holds it low. Chain i starts at
 of ``u_part0`` to ``u_part3`` in that order, and ends at ``scan_out[i]``. A
 lockup latch stands just outside each partition's scan input, clocked with
 that partition's clock feed and open while the clock is low, which makes 32
-latches. The lengths come from the scan stage's chain report of run r10,
-with the partition chains of run r08.
+latches. The top's tree stage orders each chain's top segment by clock
+leaf, so that most links join flops on the same leaf. It keeps each
+segment's flops and its first and last flop, so the lengths are those of
+the scan stage. The lengths below come from the tree stage's chain report
+of run r11 (``reports/5_cts_scan_chains.txt`` in the top's build folder),
+which is also the order that the scan flush reads, with the partition
+chains of run r08.
 
 =====  ==========  ==================  ==============  ============================
 chain  top flops   flops in each       flops from      ``scan_out`` against
@@ -286,9 +300,9 @@ chain  top flops   flops in each       flops from      ``scan_out`` against
 The chains hold 48,395 flops in all, and a load of the longest chain
 takes 6,053 shift cycles, or 60.5 us at 10 ns. Each scan flop passes its
 data on inverted and the latches do not invert, so a chain with an odd
-number of flops inverts. ``make top-scan-check`` shifted a pattern through all 8 chains of
-run r10's final netlist, with the partition's netlist in its four places,
-and found no mismatch.
+number of flops inverts. ``make top-scan-check`` shifted a pattern through
+all 8 chains (48,395 flops) of run r11's final netlist before the top's
+ECO, with the partition's netlist in its four places, and passed.
 
 Hand-off views
 --------------
@@ -296,6 +310,18 @@ Hand-off views
 ``make handoff`` collects the views from the finished builds of both
 levels. It does not run the flow, so ``make top-final``,
 ``make partition-final`` and ``make partition-views`` must have run first.
+The top's final stage follows its ECO stage (``make top-eco``,
+``flow/top/eco.tcl``), which mends the last setup and hold misses on the
+routed database by sizing cells and adding hold buffers, and routes only
+the changed nets again. ``TOP_DIR`` selects the top's build folder
+(``build/herderite_pic`` by default).
+
+The views of the ECO design come from the ECO partition and a top built on
+that partition's views, and go to ``build/handoff/eco``:
+
+::
+
+    make handoff HANDOFF_SET=eco TOP_DIR=<top build on the ECO partition's views>
 
 =====================  ===================================================================
 view                   content

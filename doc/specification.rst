@@ -304,26 +304,25 @@ ps and the number of violating endpoints. The run writes the same table to
 ``contexts.txt`` in its output folder, and it fails when any entry cannot be
 produced.
 
-The figures are from run r10, produced by ``make flat-timing`` on the r10
-final netlists and SPEF of both levels. They must be replaced with those of
-the latest flat timing run.
+The figures are from run r11, produced by ``make flat-timing`` on the r11
+final netlists and SPEF of both levels (the partition's of run r08).
 
 ========== ========== ============== ============== ============== ==============
 instance   direction  func setup     func hold      shift setup    shift hold
 ========== ========== ============== ============== ============== ==============
-u_part0    into       237.9 / 0      8.4 / 0        9541.4 / 0     50.6 / 0
-u_part0    out        337.5 / 0      27.9 / 0       4480.1 / 0     35.8 / 0
-u_part1    into       302.8 / 0      26.3 / 0       9560.9 / 0     51.4 / 0
-u_part1    out        397.8 / 0      27.3 / 0       4462.6 / 0     31.6 / 0
-u_part2    into       298.7 / 0      25.6 / 0       9511.2 / 0     81.3 / 0
-u_part2    out        348.1 / 0      23.6 / 0       4469.0 / 0     31.0 / 0
-u_part3    into       280.1 / 0      45.8 / 0       9526.1 / 0     89.9 / 0
-u_part3    out        132.7 / 0      24.1 / 0       5699.3 / 0     51.5 / 0
+u_part0    into       208.2 / 0      12.9 / 0       9490.8 / 0     61.9 / 0
+u_part0    out        363.0 / 0      24.6 / 0       4490.8 / 0     32.1 / 0
+u_part1    into       281.5 / 0      31.7 / 0       9535.4 / 0     65.1 / 0
+u_part1    out        391.6 / 0      24.0 / 0       4482.4 / 0     31.4 / 0
+u_part2    into       269.2 / 0      48.4 / 0       9504.6 / 0     77.2 / 0
+u_part2    out        371.5 / 0      25.9 / 0       4468.7 / 0     26.9 / 0
+u_part3    into       208.4 / 0      43.4 / 0       9517.1 / 0     82.2 / 0
+u_part3    out        139.6 / 0      20.5 / 0       5702.4 / 0     41.1 / 0
 ========== ========== ============== ============== ============== ==============
 
-In ``func`` every copy has 156 endpoints in and 39 to 48 out. The least setup
-slack, out of ``u_part3``, is its scan output driving the top's
-``scan_out[6]`` port, and the least hold slack is the sample port into
+In ``func`` every copy has 156 endpoints in and 39 to 48 out. In run r10
+the least setup slack, out of ``u_part3``, was its scan output driving the
+top's ``scan_out[6]`` port, and the least hold slack the sample port into
 ``u_part0`` (``smp_data[12]``). In ``shift`` only four or five endpoints in
 each direction have constrained paths across the boundary, at the valid,
 start, ready and reset registers and the scan output of chain 4. The other scan

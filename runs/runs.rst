@@ -117,3 +117,13 @@ is at FF. A dash means the stage that gives the figure was not reached.
      - 0
      - 0 in 270 windows
      - 5,849 um2 cells, die 448.74 x 299.16 um
+   * - r11
+     - 96eae95, b004393
+     - herderite_pic
+     - tree balanced, ECO stage, GDS, whole sign-off: PASS
+     - 0.0 (sign-off)
+     - 0 (sign-off)
+     - +8.3 (sign-off)
+     - 0
+     - 0 in 270 windows
+     - 5,502 um2 cells, die 448.74 x 299.16 um

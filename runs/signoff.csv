@@ -1,4 +1,18 @@
 name,figure,value
+herderite_pic,bench_cycles,27789
+herderite_pic,bench_iteration_cycles,3072
+herderite_pic,cell_area_um2,5501.69
+herderite_pic,core_area_um2,132634
+herderite_pic,die_area_um2,134245
+herderite_pic,excepted_endpoints,0
+herderite_pic,exceptions,2
+herderite_pic,hold_slack_ns,0.008319
+herderite_pic,period_ns,0.814
+herderite_pic,power_mw,472.014
+herderite_pic,setup_slack_ns,0
+herderite_pic,synth_cells,23798
+herderite_pic,timed_endpoints,34032
+herderite_pic,wire_length_um,380101
 pic_partition,bench_cycles,27789
 pic_partition,bench_iteration_cycles,3072
 pic_partition,cell_area_um2,8522.77

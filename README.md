@@ -10,44 +10,46 @@ copies of one hardened partition, `pic_partition`, with seven SRAMs each.
 
 ![herderite_pic routed](runs/herderite_pic_routed.png)
 
-The picture shows the routed top (run r10): the four partition copies in
+The picture shows the routed top (run r11): the four partition copies in
 grey, the six LLR SRAMs in blue at the ends of the column, the monitor
 keep-out hatched in red east of the column, and the top's registers
 coloured by unit, with the sample and coefficient inputs on the west edge
-and the decoder ports on the east edge.
+and the decoder ports on the east edge. The routed partition is in
+`runs/pic_partition_routed.png`.
 
 ## Status
 
 The RTL is frozen (commit f766cf5), with the partition and die outlines
 (see the specification, section RTL freeze). Both levels reach GDS under
 make and have had a whole `signoff run`. The partition is signed off:
-SIGNOFF PASS in run r08. The top is not: its whole run (r10), rebuilt on
-that partition, printed SIGNOFF FAIL: rtl, drc and levels failed only on
-pending rows of run r09 that the run made stale, and pass once those rows
-are removed (`--only` run of r10). What stays open is the top's setup on
-four paths and its port-register skew, listed below and in
-`signoff/pending`. Each figure names the run that made it; each run record
-in `runs/` names its commit. The partition's figures come from commit
-8e64b22, the top's from the scripts of commit 3f3e294.
+SIGNOFF PASS in run r08, and again on the same database in run r11, whose
+partition GDS was streamed anew. The top is signed off too: SIGNOFF PASS in run r11 (29 checks passed), after its tree was rebuilt from the leaves and an ECO stage on the routed database mended the last two setup endpoints. Flat timing, both scan flushes and every own target check pass on that build.
+
+The partition's figures come from commit 8e64b22, the top's from the scripts
+of commits 96eae95 (up to routing) and b004393 (ECO and final stage). The
+figures come from builds under make in folders of their own, each
+named in its run record; they are not yet from one `make signoff` on a
+clean checkout, which no session has run to the end.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained cycles per full-load iteration | at most 4,608 | 3,072 | bench workload, sign-off r08 |
-| testbench, bit-exact against the model | all runs | 12 of 12 pass | `make test` |
-| RTL coverage, lines and branches | 90% | top 98.9% and 97.1%, partition 100% and 100% | sign-off r10, r08 (coverage) |
-| mutants caught | 85%, 70% in control | partition 86.7% and 85%, top 96.7% and 95% | sign-off r08, r10 |
+| sustained cycles per full-load iteration | at most 4,608 | 3,072 | bench workload, sign-off r08, r11 |
+| testbench, bit-exact against the model | all runs | 12 of 12 pass; ECO design 17 of 17 | `make test` |
+| RTL coverage, lines and branches | 90% | top 98.9% and 97.1%, partition 100% and 100% | sign-off r11 |
+| mutants caught | 85%, 70% in control | partition 86.7% and 85%, top 96.7% and 95% | sign-off r11 |
 | LLR read to soft symbol in every partition | at most 6 cycles | 6 | `make targets-check`, all 12 bench runs |
 | partial sum to extrinsic LLR | at most 7 cycles | 7 | `make targets-check`, all 12 bench runs |
-| setup at SS, 814 ps with OCV and uncertainty | 0 ps | partition +23.0 ps; top -11.8 ps (4 endpoints) | sign-off r08, r10 |
-| hold at FF | 0 ps | partition +5.0 ps; top +1.2 ps | sign-off r08, r10 |
-| port-register skew | sign-off limit (40.7 ps) | partition passes; top 73.1 ps at SS | r08, r10 |
-| SLVT share | at most 25% of cells | partition 8.12%, top 5.08% | `make targets-check` on r08, r10 |
+| setup at SS, 814 ps with OCV and uncertainty | 0 ps | partition +23.0 ps; top 0.0 ps (a lockup latch that borrows time; every flop-to-flop path meets) | sign-off r08, r11 |
+| hold at FF | 0 ps | partition +5.0 ps; top +8.3 ps | sign-off r08, r11 |
+| port-register skew | sign-off limit (40.7 ps) | partition passes; top 39.4 ps at SS, 32.5 ps at TT, 28.3 ps at FF, all 233 within | r08, r11 |
+| SLVT share | at most 25% of cells | partition 8.12%, top 5.09% | `make targets-check` on r08, r11 |
 | partition standard-cell utilization | 52% | 52.0% at placement | `make targets-check` on r08 |
-| channels between partitions | at most 12 um | 11.83 um | `make targets-check` on r10 |
-| static IR drop | 0.6% partition, 2.4% top, 3% in all | partition 0.25% on both rails; top 2.04% (VDD) and 1.64% (VSS); sum 2.29% and 1.89% | sign-off r08, r10; `make targets-check` |
+| channels between partitions | at most 12 um | 11.83 um | `make targets-check` on r11 |
+| static IR drop | 0.6% partition, 2.4% top, 3% in all | partition 0.25% on both rails; top 2.04% (VDD) and 1.64% (VSS); sum 2.29% and 1.89% | sign-off r08, r11; `make targets-check` |
 | scan shift through every chain | all chains | partition 8 of 8; top 8 of 8 (48,395 flops and 32 lockup latches) | `make partition-scan-check`, `make top-scan-check` |
 | control outputs known after reset (four-state) | none unknown | passes | `make four-state` |
-| flat timing across both levels | setup and hold met | setup -11.8 ps (4 top endpoints), hold +1.2 ps (func) | `make flat-timing` on r10 |
+| flat timing across both levels | setup and hold met | func setup 0.0 ps (no violation) and hold +2.0 ps; shift hold +10.0 ps; every placed context met | `make flat-timing` on r11 |
+| hold buffers at the top | none planned | +8.3 psBUF | `make top-hold-report` on r10, r11 |
 | standard cells at synthesis | planned 43,097 a partition and 23,798 at the top (specification, section Size; the statement of work estimated 24,000 and 14,000) | 43,097 and 23,798 | r08, r10 |
 
 ## Sign-off
@@ -57,8 +59,8 @@ off. The last whole runs:
 
 | level | run | verdict | failed checks |
 |---|---|---|---|
-| `pic_partition` | r08, `build/part_v4` | SIGNOFF PASS, 27 checks passed, figures in `runs/signoff.csv` | none |
-| `herderite_pic` | r10, `build/herderite_pic` on the partition of r08 | SIGNOFF FAIL, 24 checks passed | open: slack, clocks, record; rtl, drc and levels failed only on stale pending rows and pass in a later `--only` run |
+| `pic_partition` | r11, `build/pic_partition` (the database of r08) | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
+| `herderite_pic` | r11, `build/top_r15` on the partition of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
 
 Every miss stands in `signoff/pending` with its figure, and the run
 records in `runs/` give the tool's own lines. No row there blames the
@@ -72,47 +74,78 @@ table; the bit-exact reference model and its cases; the full RTL of both
 levels with all 34 SRAMs, frozen; the self-checking testbench with
 coverage and mutants in CI; the constraints of both levels and modes;
 synthesis, floorplans, power grids, placement, scan chains with lockup
-latches across the levels, clock trees, routing, GDS and the partition's
-timing views, all scripted and run by make at both levels; the top's
-comparison with the RTL, its grid's width rules, its lockup latch clocks
-and its levels check (run r10); the project's own checks for the targets
-that the sign-off command does not measure, each shown to fail on a bad
-input (`make targets-test`); flat timing across both levels;
-`make signoff`.
+latches across the levels, clock trees, routing, an ECO stage on the
+routed database, GDS and the partition's timing views, all scripted and
+run by make at both levels; the top's tree, balanced from its leaves, with
+its port registers within the port budgets' bar at SS, TT and FF and its
+hold buffers cut from 10,191 to 4,994 (run r11); flat timing across both
+levels, with each partition's boundary timed on its own in all four
+placed contexts; the project's own checks for the targets that the
+sign-off command does not measure, each shown to fail on a bad input
+(`make targets-test`); the late change as an ECO patch with its model,
+cases and bench runs (`make eco-bench`, 17 of 17); the hand-off views
+(`make handoff`); the integration notes (`doc/integration.rst`).
 
 Open:
 
-- the top's setup: -11.8 ps at SS on four paths from the LLR fetch slice
-  to the soft mapper's code registers (run r10). Hold passes. No ECO stage
-  on the routed top gave a clean database (run r10): the incremental
-  detailed route stopped on a pin without access point (DRT-1231) that it
-  had not touched, and Vt swaps left the swapped cells' nets open;
-- the top's port-register skew: 73.1 ps at SS against 40.7 ps, with 192 of
-  233 registers over. The budgets count from the mean arrival over all
-  registers, and the port registers at the die's edges sit about 72 ps
-  later; the tree stage has to bring them to that mean (run r10);
+- one `make signoff` from a clean checkout, which rebuilds both levels
+  from the RTL, has not been run to the end in any session: the figures
+  above come from builds under make in folders of their own, named in the
+  run records;
+- the port-register skew at SS has 1.3 ps to spare (39.4 ps against
+  40.7 ps, the output queue's read pointers), not the 30 ps aimed at
+  (run r11);
+- 4,994 hold buffers remain at the top (run r11): those of the port
+  registers follow from the port budgets' minimum input delay of 0 ps,
+  those of the scan links from the 1,122 links between clock leaves, and
+  most of the rest from the SRAMs' read paths, since the SRAMs are now
+  clocked ahead;
+- the physical ECO of the late change on the partition's routed database,
+  its sign-off at both levels and release 1.0 are not finished;
+- in shift mode, flat timing constrains only four or five endpoints per
+  partition and direction across the levels: the paths launched by the
+  lockup latches come out unconstrained at SS, and one lane register of
+  chain 7 in `u_part0` has no shift path at all. The cause is not found;
+- flat timing counts violating endpoints in the contexts table but does
+  not fail on them, and no check proves that no path runs straight from
+  one partition into another;
 - no synthesis at LANES = 3, so review finding R4 rests on an estimate
-  (run r01);
-- the size: both levels are about twice the statement of work's estimate
-  (run r01 explains where the cells are);
-- surviving mutants, argued to change no port in any legal stimulus: at the
-  top a run-sequencer flag and a clock-gate enable held open; in the
-  partition a clock gate held open, a sample-count bit that the top never
-  lets matter, a chip index bit that Verilator truncates, two code-table
-  read enables whose reads are never used, an idle despread count bit and
-  one phantom despread token after reset;
+  (specification, section Size);
+- surviving mutants, for which no legal stimulus was found (table
+  below); the bench was not extended for them;
 - repeated flow code: the fill list, the stage preambles and the tree
-  procedures that both levels share are still copied between scripts;
+  procedures are still copied between the levels' scripts, because the
+  partition's scripts are those of its signed-off database;
 - the free room beside the chip buffers for the late change is not held
-  open by a blockage yet.
+  open by a blockage.
+
+### Surviving mutants
+
+Each survivor below was run against every committed bench run and 16 more
+stall and overlap seeds (27 runs a mutant), and the three reset-related
+ones also against the reset case with the reset moved to 55 points of a
+running iteration (cycles 4,758 to 5,263, every block phase and both
+banks). All still pass. Mutant 1 of the partition fails at every one of
+those 55 points, so the sweep can catch a fault. The argument for each:
+
+| level | mutant | change | why no legal stimulus shows it |
+|---|---|---|---|
+| top | 15 | `block_last` of context slot 0 stuck at 1 | slots are used in turn from slot 0 after reset and every iteration sends exactly 48 blocks, so block 47 always takes slot 3, and the flag is read only at block 47 |
+| top | 96 | regeneration-sum clock gate held open outside reset | the gate clocks only the adder tree and the slot accumulator, which restarts from zero in cycle 0 of every slot and is sampled only at `slot_end`, while the lanes are open |
+| partition | 8 | the same gate without its reset term | neither gated register has a reset |
+| partition | 10 | `sample_count[7]` stuck at 1 | the top sends a partition exactly words 384p to 384p + 383 of a symbol, the first one marked, and nothing until the next marker restarts the count |
+| partition | 12 | bit 5 of the chip index held constant | the index goes out of range; Verilator drops its top bit and returns the original chips, so no input makes the judged runs differ |
+| partition | 26, 103 | code table 1 read every cycle, or while the stale frame bit is 1 | each lane token still gets the word read with its own address three cycles earlier, and no table write meets an iteration |
+| partition | 95 | bit 3 of the idle despread count toggles | the held count is used only while `despread_valid` is low, and `despread_start` reloads zero before the next valid cycle |
+| partition | 101 | `d1_valid` resets to 1, one phantom token | the token's weight read, residual load and ring turn are all overwritten before use: reset frees every position, and the first slot of each block reloads every ring entry and the residual registers |
 
 ## Use
 
 The test command is `make test`. It runs the model's self-tests, checks
 that the committed cases are what the model writes today, runs the 12
 testbench runs in Verilator (closing with `N passed, M failed`), the
-four-state reset simulation in Icarus and the own checks on their bad
-inputs. `make ci` adds what CI runs: `signoff run` on the top for lock,
+four-state reset simulation in Icarus, the own checks on their bad
+inputs, and the ECO design's case check and 17 bench runs. `make ci` adds what CI runs: `signoff run` on the top for lock,
 design, bench, coverage and mutants, the partition flow through global
 placement, the floorplan check and `signoff run --early` on both levels.
 `make signoff`, outside CI, rebuilds both levels from the checkout to GDS
@@ -125,10 +158,13 @@ checks, then prints a summary.
 | `cases` | regenerate `tests/cases` from the model |
 | `partition-synth`, `-floorplan`, `-pdn`, `-place`, `-scan`, `-cts`, `-route`, `-eco`, `-final`, `-views` | `build/pic_partition/` stage by stage, with GDS, SPEF, netlist and one Liberty view a corner |
 | `partition-scan-check`, `partition-ir` | scan flush and static IR of the routed partition |
-| `top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-scan`, `top-cts`, `top-route`, `top-final` | `build/herderite_pic/` stage by stage, on the partition's views, with GDS and picture |
+| `top-synth`, `top-floorplan`, `top-pdn`, `top-place`, `top-scan`, `top-cts`, `top-route`, `top-eco`, `top-final` | `build/herderite_pic/` stage by stage, on the partition's views, with GDS and picture |
+| `top-clock-report`, `top-hold-report` | clock arrival per register group and corner, hold buffers by endpoint class |
 | `top-ir`, `top-image` | the top grid's static IR at the bumps (and the feed points for sign-off), a picture |
 | `flat-timing`, `top-scan-check` | flat timing of both levels, scan flush of the whole chip |
 | `targets-check`, `targets-test` | own checks on the builds, and on their bad inputs |
+| `eco-rtl`, `eco-bench`, `eco-cases-check`, `eco-targets` | the ECO design: patched RTL copy in `build/eco/`, its bench runs, cases and targets |
+| `handoff` | views of both levels in `build/handoff/<set>/` (Liberty an estimate on the SRAMs' typical views) |
 | `signoff` | every level to GDS, sign-off and every own check |
 | `flow-ci`, `floorplan-check`, `ci` | what CI runs |
 
@@ -146,7 +182,7 @@ platform at `$FLOW_HOME`, read in place.
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface specification, review table |
+| `doc/` | specification, interface specification, review table, integration notes |
 | `model/` | reference model, case generator, model tests |
 | `rtl/` | `common/` wrappers, `partition/`, `top/` |
 | `tb/` | testbench, its runs, simulation models of the SRAMs and the clock gate, four-state simulation |
@@ -155,4 +191,5 @@ platform at `$FLOW_HOME`, read in place.
 | `constraints/` | SDC by level and mode |
 | `flow/` | synthesis and OpenROAD scripts by stage, make fragments |
 | `designs/`, `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/` | the late change as patches on the frozen RTL, its bench runs and make targets |
 | `runs/` | run table, records and pictures |
