@@ -119,6 +119,9 @@ $(partition_dir)/4_scan.stamp: $(partition_dir)/4_place.odb FORCE
 $(partition_dir)/4_scan.odb: $(partition_dir)/4_scan.stamp
 	$(call run,$(partition_dir)/4_scan.log,env RESULTS=$(partition_dir) $(OPENROAD_BACKEND) flow/partition/scan.tcl)
 
+# the chain list is written with the scan database
+$(partition_dir)/reports/4_scan_chains.txt: $(partition_dir)/4_scan.odb
+
 # partition clock tree and repair at SS and FF
 $(partition_dir)/5_cts.stamp: $(partition_dir)/4_scan.odb FORCE
 	$(call stamp,,$< flow/partition/cts.tcl $(openroad_stages) $(partition_sdc))

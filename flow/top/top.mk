@@ -31,7 +31,7 @@ top-eco: $(top_dir)/6_eco.odb
 top-final: $(top_dir)/6_final.odb $(top_dir)/6_final.gds $(top_dir)/6_final.png
 
 # top floorplan: die, partitions, LLR buffers, keep-out, pins, taps
-$(top_dir)/2_floorplan.stamp: $(top_dir)/1_synth.v FORCE
+$(top_dir)/2_floorplan.stamp: $(top_dir)/1_synth.v $(top_views) FORCE
 	$(call stamp,,$< $(top_views) flow/top/floorplan.tcl $(openroad_common) $(top_sdc))
 
 $(top_dir)/2_floorplan.odb: $(top_dir)/2_floorplan.stamp
@@ -46,7 +46,7 @@ $(top_dir)/3_pdn.odb: $(top_dir)/3_pdn.stamp
 	$(call run,$(top_dir)/3_pdn.log,env RESULTS=$(top_dir) $(OPENROAD) flow/top/pdn.tcl)
 
 # top placement, SS timing and global route
-$(top_dir)/4_place.stamp: $(top_dir)/3_pdn.odb FORCE
+$(top_dir)/4_place.stamp: $(top_dir)/3_pdn.odb $(PARTITION_LIB) FORCE
 	$(call stamp,,$< $(PARTITION_LIB) flow/top/place.tcl $(openroad_common) $(top_sdc))
 
 $(top_dir)/4_place.odb: $(top_dir)/4_place.stamp
@@ -70,7 +70,7 @@ $(top_dir)/6_final.png: $(top_dir)/6_final.odb flow/top/image.py
 		$(PARTITION_LEF) $@)
 
 # top scan chains, stitched by location, with lockup latches at the partition crossings
-$(top_dir)/4_scan.stamp: $(top_dir)/4_place.odb FORCE
+$(top_dir)/4_scan.stamp: $(top_dir)/4_place.odb $(PARTITION_LIB) $(PARTITION_CHAINS) FORCE
 	$(call stamp,,$< $(PARTITION_LIB) $(PARTITION_CHAINS) flow/top/scan.tcl flow/scripts/libraries.tcl \
 		flow/scripts/dont_use.tcl)
 
@@ -79,7 +79,7 @@ $(top_dir)/4_scan.odb: $(top_dir)/4_scan.stamp
 		PARTITION_CHAINS=$(PARTITION_CHAINS) $(OPENROAD_BACKEND) flow/top/scan.tcl)
 
 # top clock tree and repair at SS and FF
-$(top_dir)/5_cts.stamp: $(top_dir)/4_scan.odb FORCE
+$(top_dir)/5_cts.stamp: $(top_dir)/4_scan.odb $(top_corner_views) FORCE
 	$(call stamp,,$< $(top_corner_views) flow/top/cts.tcl flow/scripts/clock_tree.tcl $(openroad_stages) $(top_sdc))
 
 $(top_dir)/5_cts.odb: $(top_dir)/5_cts.stamp
@@ -87,7 +87,7 @@ $(top_dir)/5_cts.odb: $(top_dir)/5_cts.stamp
 		PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) $(OPENROAD_BACKEND) flow/top/cts.tcl)
 
 # top global and detailed routing, and fill
-$(top_dir)/6_route.stamp: $(top_dir)/5_cts.odb FORCE
+$(top_dir)/6_route.stamp: $(top_dir)/5_cts.odb $(top_corner_views) FORCE
 	$(call stamp,,$< $(top_corner_views) flow/top/route.tcl $(openroad_stages) $(top_sdc))
 
 $(top_dir)/6_route.odb: $(top_dir)/6_route.stamp
@@ -96,7 +96,7 @@ $(top_dir)/6_route.odb: $(top_dir)/6_route.stamp
 
 # ECO on the routed database: the last setup and hold misses, by sizing and hold buffers, with
 # only the changed nets routed again. With nothing to mend it passes the database on unchanged.
-$(top_dir)/6_eco.stamp: $(top_dir)/6_route.odb FORCE
+$(top_dir)/6_eco.stamp: $(top_dir)/6_route.odb $(top_corner_views) FORCE
 	$(call stamp,,$< $(top_corner_views) flow/top/eco.tcl $(openroad_stages) $(top_sdc))
 
 $(top_dir)/6_eco.odb: $(top_dir)/6_eco.stamp
@@ -104,7 +104,7 @@ $(top_dir)/6_eco.odb: $(top_dir)/6_eco.stamp
 		PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) $(OPENROAD_BACKEND) flow/top/eco.tcl)
 
 # top final database, DEF, netlist, SPEF and extracted timing
-$(top_dir)/6_final.stamp: $(top_dir)/6_eco.odb FORCE
+$(top_dir)/6_final.stamp: $(top_dir)/6_eco.odb $(top_corner_views) FORCE
 	$(call stamp,,$< $(top_corner_views) flow/top/finish.tcl $(openroad_stages) $(top_sdc))
 
 $(top_dir)/6_final.odb: $(top_dir)/6_final.stamp
@@ -113,7 +113,7 @@ $(top_dir)/6_final.odb: $(top_dir)/6_final.stamp
 
 # The top's GDS takes the partitions from the partition's own GDS and the cells from the platform.
 # The LLR buffers stay empty as black boxes, as the partition's SRAMs do.
-$(top_dir)/6_final_gds.stamp: $(top_dir)/6_final.odb $(PARTITION_GDS) FORCE
+$(top_dir)/6_final_gds.stamp: $(top_dir)/6_final.odb $(PARTITION_GDS) $(PARTITION_LEF) FORCE
 	$(call stamp,,$(top_dir)/6_final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/top/stream.py $(partition_lefs) \
 		$(partition_cell_gds))
 
