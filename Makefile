@@ -14,6 +14,15 @@ include flow/top/flat.mk
 include tests/targets/targets.mk
 include flow/top/hold.mk
 include eco/eco.mk
+include eco/physical.mk
+
+# make signoff: every step of both designs, after the includes that name them
+signoff: $(addprefix step-,$(signoff_steps) $(eco_signoff_steps))
+	@echo "make signoff, $$(date -u '+%Y-%m-%d %H:%M') UTC, commit $$(git rev-parse --short HEAD 2>/dev/null)"
+	@sort -s -k 2,2 $(signoff_summary)
+	@if grep -q '^FAIL' $(signoff_summary); then echo "not signed off: a step failed"; exit 1; \
+	elif grep -q '^OPEN' $(signoff_summary); then echo "not signed off: open items stand in the pending lists"; \
+	else echo "signed off: both levels pass and every own check passes"; fi
 
 SIGNOFF_JOBS ?= 8
 

@@ -15,13 +15,117 @@ eco-layout: $(eco_partition_dir)/6_eco.odb
 eco-final: $(eco_partition_dir)/6_final.odb $(eco_partition_dir)/6_final.gds
 eco-views: $(eco_partition_views)
 
-# synthesis of the patched copy, as the frozen partition's
+# Synthesis of the patched copy, as the frozen partition's. Yosys then names some delay-line and
+# ring flops after other aliases than in the frozen netlist, so the frozen names are given back.
 $(eco_partition_sources): $(eco_tree)
 
 $(eco_partition_dir)/1_synth.stamp: $(eco_partition_sources) FORCE
 	$(call stamp,$(PARTITION_PARAMS),$(eco_partition_sources) flow/scripts/synth.tcl flow/scripts/dont_use.tcl)
 
-$(eco_partition_dir)/1_synth.v: $(eco_partition_dir)/1_synth.stamp
+$(eco_partition_dir)/1_synth.v: $(eco_partition_dir)/1_synth.stamp $(partition_dir)/1_synth.v eco/register_names.py
 	$(call run,$(eco_partition_dir)/1_synth.log,env DESIGN=pic_partition PERIOD=814 \
 		PARAMS="$(PARTITION_PARAMS)" BLACKBOXES="" SOURCES="$(eco_partition_sources)" \
-		OUT_DIR=$(eco_partition_dir)/reports NETLIST=$@ $(YOSYS) -c flow/scripts/synth.tcl)
+		OUT_DIR=$(eco_partition_dir)/reports NETLIST=$(eco_partition_dir)/1_synth_yosys.v $(YOSYS) -c flow/scripts/synth.tcl)
+	$(call run,$(eco_partition_dir)/1_synth_names.log,$(PYTHON_EXE) eco/register_names.py \
+		$(partition_dir)/1_synth.v $(eco_partition_dir)/1_synth_yosys.v $@)
+
+# the changed registers' cones in the frozen partition's final database
+$(eco_partition_dir)/6_eco.stamp: $(eco_partition_dir)/1_synth.v $(partition_dir)/6_final.odb FORCE
+	$(call stamp,,$(eco_partition_dir)/1_synth.v $(partition_dir)/6_final.odb eco/partition_eco.tcl \
+		$(openroad_stages) $(partition_sdc))
+
+$(eco_partition_dir)/6_eco.odb: $(eco_partition_dir)/6_eco.stamp
+	$(call run,$(eco_partition_dir)/6_eco.log,env RESULTS=$(eco_partition_dir) START_ODB=$(partition_dir)/6_final.odb \
+		ECO_NETLIST=$(eco_partition_dir)/1_synth.v SDC_FILES="$(partition_sdc)" $(OPENROAD_ECO) eco/partition_eco.tcl)
+
+# SLVT swaps of the ECO's own cells on extracted parasitics: one session chooses them, a second
+# applies them to the database, since extraction drops the router's patches
+$(eco_partition_dir)/6_eco_vt.stamp: $(eco_partition_dir)/6_eco.odb FORCE
+	$(call stamp,,$< eco/partition_vt.tcl $(openroad_stages) $(partition_sdc))
+
+$(eco_partition_dir)/6_eco_vt.odb: $(eco_partition_dir)/6_eco_vt.stamp
+	$(call run,$(eco_partition_dir)/6_eco_vt_plan.log,env RESULTS=$(eco_partition_dir) VT_MODE=plan \
+		VT_LIST=$(eco_partition_dir)/reports/6_eco_vt_swaps.txt SDC_FILES="$(partition_sdc)" $(OPENROAD_ECO) eco/partition_vt.tcl)
+	$(call run,$(eco_partition_dir)/6_eco_vt.log,env RESULTS=$(eco_partition_dir) VT_MODE=apply \
+		VT_LIST=$(eco_partition_dir)/reports/6_eco_vt_swaps.txt SDC_FILES="$(partition_sdc)" $(OPENROAD_ECO) eco/partition_vt.tcl)
+
+# final database, DEF, netlist, SPEF and extracted timing
+$(eco_partition_dir)/6_final.stamp: $(eco_partition_dir)/6_eco_vt.odb FORCE
+	$(call stamp,,$< eco/partition_finish.tcl $(openroad_stages) $(partition_sdc))
+
+$(eco_partition_dir)/6_final.odb: $(eco_partition_dir)/6_final.stamp
+	$(call run,$(eco_partition_dir)/6_final.log,env RESULTS=$(eco_partition_dir) SDC_FILES="$(partition_sdc)" \
+		$(OPENROAD_ECO) eco/partition_finish.tcl)
+
+$(eco_partition_dir)/6_final.gds: $(eco_partition_dir)/6_final.odb flow/scripts/stream.py
+	$(call run,$(eco_partition_dir)/6_final_gds.log,$(KLAYOUT) -zz -r flow/scripts/stream.py -rd design=pic_partition \
+		-rd def_file=$(eco_partition_dir)/6_final.def -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		-rd lef_files="$(partition_lefs)" -rd gds_files="$(partition_cell_gds)" -rd allow_empty="fakeram_.*" \
+		-rd out_file=$@)
+
+# views, one corner a session
+$(eco_partition_dir)/views/views.stamp: $(eco_partition_dir)/6_final.odb FORCE
+	$(call stamp,,$< eco/partition_views.tcl flow/scripts/corners.tcl flow/scripts/dont_use.tcl \
+		flow/scripts/constraints.tcl constraints/pic_partition.func.sdc)
+
+$(eco_partition_dir)/views/pic_partition_%.lib: $(eco_partition_dir)/views/views.stamp
+	$(call run,$(eco_partition_dir)/views/pic_partition_$*.log,env RESULTS=$(eco_partition_dir) \
+		CORNER=$(shell echo $* | tr a-z A-Z) SDC_FILES=constraints/pic_partition.func.sdc \
+		$(OPENROAD_ECO) eco/partition_views.tcl)
+
+$(eco_partition_dir)/views/pic_partition.lef: $(eco_partition_dir)/views/pic_partition_ss.lib
+
+# The ECO top: the frozen top's layout, streamed again with the ECO partition's GDS
+eco_top_dir := build/herderite_pic_eco
+eco_partition_lef := $(eco_partition_dir)/views/pic_partition.lef
+
+.PHONY: eco-top eco-signoff-steps
+
+eco-top: $(eco_top_dir)/6_final.gds
+
+$(eco_top_dir)/6_final_gds.stamp: $(top_dir)/6_final.odb $(eco_partition_dir)/6_final.gds $(eco_partition_lef) FORCE
+	$(call stamp,,$(top_dir)/6_final.def $(eco_partition_dir)/6_final.gds $(eco_partition_lef) flow/top/stream.py \
+		$(partition_lefs) $(partition_cell_gds))
+
+$(eco_top_dir)/6_final.gds: $(eco_top_dir)/6_final_gds.stamp
+	$(call top_stream,$(eco_partition_lef),$(eco_partition_dir)/6_final.gds)
+
+# Sign-off of the ECO design at both levels, flat timing and the top's scan flush on its netlists,
+# and the own checks that read its layout, as steps of make signoff. The ECO adds no scan cell, so
+# the partition's chains are the frozen ones.
+eco_flat := PARTITION_CHAINS=$(partition_dir)/reports/4_scan_chains.txt FLAT_PARTITION_DIR=$(eco_partition_dir) \
+	FLAT_OUT=build/flat/eco TOP_SCAN_OUT=build/flat/eco/scan_check
+eco_targets := CHECKS_DIR=$(CHECKS_DIR)/eco TARGETS_PARTITION_NETLIST=$(eco_partition_dir)/6_final.v \
+	TARGETS_PARTITION_REPORT=build/signoff/pic_partition_eco/report.json \
+	TARGETS_TOP_REPORT=build/signoff/herderite_pic_eco/report.json
+eco_signoff_steps := eco-layout eco-top signoff-partition-eco signoff-top-eco flat-timing-eco scan-top-eco \
+	targets-eco targets-check-eco
+
+.PHONY: $(addprefix step-,$(eco_signoff_steps))
+
+step-eco-layout: partition-final partition-views | signoff-begin
+	-@tests/targets/run_check.sh eco-layout $(MAKE) --no-print-directory eco-final eco-views
+
+step-eco-top: step-eco-layout top-final | signoff-begin
+	-@tests/targets/run_check.sh eco-top $(MAKE) --no-print-directory eco-top
+
+step-signoff-partition-eco: step-eco-layout | signoff-begin
+	-@tests/targets/run_check.sh signoff-partition-eco signoff run signoff/pic_partition_eco.toml -j $(SIGNOFF_JOBS)
+
+step-signoff-top-eco: step-eco-top step-signoff-partition-eco | signoff-begin
+	-@tests/targets/run_check.sh signoff-top-eco signoff run signoff/herderite_pic_eco.toml -j $(SIGNOFF_JOBS)
+
+step-flat-timing-eco: step-eco-layout top-final | signoff-begin
+	-@tests/targets/run_check.sh flat-timing-eco $(MAKE) --no-print-directory flat-timing $(eco_flat)
+
+step-scan-top-eco: step-eco-layout top-final | signoff-begin
+	-@tests/targets/run_check.sh scan-top-eco $(MAKE) --no-print-directory top-scan-check $(eco_flat)
+
+step-targets-eco: | signoff-begin
+	-@tests/targets/run_check.sh targets-eco $(MAKE) --no-print-directory eco-targets
+
+step-targets-check-eco: step-signoff-partition-eco step-signoff-top-eco | signoff-begin
+	-@rm -f $(CHECKS_DIR)/eco/summary.txt
+	-@$(MAKE) --no-print-directory targets-check $(eco_targets) > /dev/null
+	-@awk '{ printf "%-5s %-28s", $$1, "eco-" $$2; $$1 = $$2 = ""; sub(/^ +/, ""); print " " $$0 }' \
+		$(CHECKS_DIR)/eco/summary.txt >> $(signoff_summary)

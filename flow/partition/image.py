@@ -1,4 +1,5 @@
-"""Picture of the routed partition: SRAMs, ports, and the cells coloured by unit, with a key.
+"""Picture of the routed partition: SRAMs, ports, and the cells coloured by unit, with a key. The
+ECO's own gates (eco_*) are drawn in black.
 
 Flat synthesis keeps the unit's name (u_* or g_lane[i]) only in register names, so gates, tree
 and hold buffers stay grey."""
@@ -51,19 +52,23 @@ for instance in top.each_inst():
         unit = name.split(".")[0]
     elif name.startswith("hold"):
         unit = "hold buffers"
+    elif name.startswith("eco_"):
+        unit = "ECO cells"
     else:
         unit = "other cells"
     members.setdefault(unit, []).append(instance.bbox())
-fixed = ("SRAMs", "hold buffers", "other cells")
+fixed = ("SRAMs", "hold buffers", "other cells", "ECO cells")
 named = sorted((unit for unit in members if unit not in fixed), key=lambda unit: -len(members[unit]))
 
 palette = [
     0xE6550D, 0x9E6BD0, 0xC7A000, 0x1B9E77, 0xE31A1C, 0x17BECF, 0x2CA02C, 0xF781BF, 0x8C564B, 0x6A3D9A,
     0xB15928, 0x66A61E, 0xE7298A, 0x1F78B4, 0xFF7F00, 0x00CED1, 0xA6761D, 0xBC80BD, 0x33A02C, 0xFB9A99,
 ]
-colours = {"SRAMs": 0x3A62B8, "hold buffers": 0x4D4D4D, "other cells": 0xDADADA}
+colours = {"SRAMs": 0x3A62B8, "hold buffers": 0x4D4D4D, "other cells": 0xDADADA, "ECO cells": 0x000000}
 colours.update({unit: palette[index % len(palette)] for index, unit in enumerate(named)})
-order = ["other cells", "hold buffers", "SRAMs"] + list(reversed(named))
+# the late change's gates, drawn last so that they stand out
+eco = ["ECO cells"] if "ECO cells" in members else []
+order = ["other cells", "hold buffers", "SRAMs"] + list(reversed(named)) + eco
 
 picture = db.Layout()
 picture.dbu = source.dbu
@@ -76,7 +81,7 @@ sram_labels = picture.layer(103, 0, "sram labels")
 die = top.bbox()
 cell.shapes(outline).insert(die)
 for unit in order:
-    for box in members[unit]:
+    for box in members.get(unit, []):
         cell.shapes(layers[unit]).insert(box)
 
 # Pins are a tenth of a micron wide, so each gets a marker of 1.5 um.
@@ -102,7 +107,7 @@ step = int(7 / source.dbu)
 size = int(4.5 / source.dbu)
 x = die.right + int(6 / source.dbu)
 y = die.top - size
-for unit in ["SRAMs", "ports"] + named + ["hold buffers", "other cells"]:
+for unit in ["SRAMs", "ports"] + named + ["hold buffers", "other cells"] + eco:
     layer = pins if unit == "ports" else layers[unit]
     cell.shapes(layer).insert(db.Box(x, y, x + size, y + size))
     text = font.text(unit, source.dbu, 3.6)

@@ -117,11 +117,16 @@ $(top_dir)/6_final_gds.stamp: $(top_dir)/6_final.odb $(PARTITION_GDS) $(PARTITIO
 	$(call stamp,,$(top_dir)/6_final.def $(PARTITION_GDS) $(PARTITION_LEF) flow/top/stream.py $(partition_lefs) \
 		$(partition_cell_gds))
 
-$(top_dir)/6_final.gds: $(top_dir)/6_final_gds.stamp
-	$(call run,$(top_dir)/6_final_gds.log,$(KLAYOUT) -zz -r flow/top/stream.py -rd design=herderite_pic \
+# $(call top_stream,PARTITION_LEF,PARTITION_GDS) streams the top's final DEF into the target
+define top_stream
+	$(call run,$(@D)/6_final_gds.log,$(KLAYOUT) -zz -r flow/top/stream.py -rd design=herderite_pic \
 		-rd def_file=$(top_dir)/6_final.def -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-		-rd lef_files="$(partition_lefs) $(abspath $(PARTITION_LEF))" -rd gds_files="$(PARTITION_GDS) $(partition_cell_gds)" \
+		-rd lef_files="$(partition_lefs) $(abspath $(1))" -rd gds_files="$(2) $(partition_cell_gds)" \
 		-rd allow_empty="fakeram_.*" -rd out_file=$@)
+endef
+
+$(top_dir)/6_final.gds: $(top_dir)/6_final_gds.stamp
+	$(call top_stream,$(PARTITION_LEF),$(PARTITION_GDS))
 
 # Clock arrival per register group at SS, TT and FF: the tree stage on placement estimates, the
 # final database on its extraction. The inputs are hashed rather than made.

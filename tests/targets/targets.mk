@@ -47,25 +47,34 @@ targets-check:
 	exit $$status
 
 # Every level from its sources to GDS, the sign-off command on each, flat timing, the top's scan
-# flush and the own checks. The partition runs first, because the top's levels check needs its
-# verdict. Each step only adds its line to the summary, whose FAIL lines decide the exit status.
-# The sub-make lines run under make -n too, as make does for every line that names $(MAKE), so no
-# other line may share them.
+# flush and the own checks, for the frozen design and for the ECO design. Each step is a target of
+# its own, so that make -j3 signoff runs the partition's sign-off and the ECO layout while the top
+# is built. A step only adds its line to the summary, whose FAIL lines decide the exit status. The
+# partition's sign-off comes before the top's, whose levels check needs its verdict. The steps
+# that name $(MAKE) run under make -n too, as make does for every such line.
 signoff_summary := $(CHECKS_DIR)/summary.txt
+signoff_steps := signoff-partition signoff-top flat-timing scan-top targets
 
-signoff: partition-final partition-views top-final
+.PHONY: signoff-begin $(addprefix step-,$(signoff_steps))
+
+signoff-begin:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(signoff_summary)
+
+step-signoff-partition: partition-final partition-views | signoff-begin
 	-@tests/targets/run_check.sh signoff-partition signoff run signoff/pic_partition.toml -j $(SIGNOFF_JOBS)
+
+step-signoff-top: top-final step-signoff-partition | signoff-begin
 	-@tests/targets/run_check.sh signoff-top signoff run signoff/herderite_pic.toml -j $(SIGNOFF_JOBS)
+
+step-flat-timing: partition-final top-final | signoff-begin
 	-@tests/targets/run_check.sh flat-timing $(MAKE) --no-print-directory flat-timing
+
+step-scan-top: partition-final top-final | signoff-begin
 	-@tests/targets/run_check.sh scan-top $(MAKE) --no-print-directory top-scan-check
+
+step-targets: step-signoff-partition step-signoff-top | signoff-begin
 	-@$(MAKE) --no-print-directory targets-check > /dev/null
-	@echo "make signoff, $$(date -u '+%Y-%m-%d %H:%M') UTC, commit $$(git rev-parse --short HEAD 2>/dev/null)"
-	@cat $(signoff_summary)
-	@if grep -q '^FAIL' $(signoff_summary); then echo "not signed off: a step failed"; exit 1; \
-	elif grep -q '^OPEN' $(signoff_summary); then echo "not signed off: open items stand in the pending lists"; \
-	else echo "signed off: both levels pass and every own check passes"; fi
 
 # Each check on small inputs of its own: it must fail on the bad ones and pass on the good ones.
 # $(call expect,RESULT,NAME,COMMAND)

@@ -1,0 +1,565 @@
+# pic_partition partial-cancellation ECO on the signed-off routed database
+set results $::env(RESULTS)
+set corners {SS FF}
+source flow/scripts/corners.tcl
+source flow/scripts/constraints.tcl
+source flow/scripts/stages.tcl
+read_db $::env(START_ODB)
+set ::clock_tree_built 1
+read_stage_constraints $::env(SDC_FILES)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Registers of the patch. Only their fan-in cones come from the ECO netlist. Every other register
+# keeps its frozen logic, so a register that the ECO netlist adds must be named here.
+set changed_registers {u_residual.scaled[ u_residual.factor[ u_config.run_factor[}
+
+# ECO netlist: instances with their masters and pin connections, and the driver of each net.
+# Verilog escapes a name with a backslash and a space, OpenDB with backslashes before brackets.
+proc database_name {name} {
+    string map {\[ \\\[ \] \\\]} [string trimleft [string trim $name] \\]
+}
+
+proc is_changed {name} {
+    foreach prefix $::changed_registers {
+        if {[string first $prefix [string trimleft $name \\]] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set file [open $::env(ECO_NETLIST)]
+set text [read $file]
+close $file
+set eco_master [dict create]
+set eco_pins [dict create]
+set eco_driver [dict create]
+foreach {statement master name body} [regexp -all -inline {\n\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);} $text] {
+    if {$master in {module input output wire}} {
+        continue
+    }
+    set lib_master [$db findMaster $master]
+    if {$lib_master eq "NULL"} {
+        utl::error FLW 70 "ECO netlist cell $name has the unknown master $master"
+    }
+    set name [string trim $name]
+    set pins {}
+    foreach {connection pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]*)\s*\)} $body] {
+        if {$net eq ""} {
+            continue
+        }
+        lappend pins $pin $net
+        if {[[$lib_master findMTerm $pin] getIoType] eq "OUTPUT"} {
+            dict set eco_driver $net [list $name $pin]
+        }
+    }
+    dict set eco_master $name $master
+    dict set eco_pins $name $pins
+}
+unset text
+utl::info FLW 71 "ECO netlist: [dict size $eco_master] cells"
+
+# Synthesis buffers are not copied: in the first full run of this stage the factor selects came
+# with chains of five BUFx2 in series (270 ps at SS) that repair could not take out, since buffer
+# removal is left off below. Each buffer's output net is read as its input net, and repair builds
+# its own trees on the new nets.
+set alias [dict create]
+foreach name [dict keys $eco_master] {
+    if {[regexp {^BUFx} [dict get $eco_master $name]]} {
+        set pins [dict get $eco_pins $name]
+        if {[dict exists $pins A] && [dict exists $pins Y]} {
+            dict set alias [dict get $pins Y] [dict get $pins A]
+        }
+    }
+}
+proc resolve {net} {
+    while {[dict exists $::alias $net]} {
+        set net [dict get $::alias $net]
+    }
+    return $net
+}
+utl::info FLW 86 "[dict size $alias] synthesis buffers read as wires"
+
+proc is_register {name} {
+    [[ord::get_db] findMaster [dict get $::eco_master $name]] isSequential
+}
+
+# changed and new registers
+set targets {}
+set new_registers {}
+foreach name [dict keys $eco_master] {
+    if {![is_register $name] || [string match fakeram* [dict get $eco_master $name]]} {
+        continue
+    }
+    set inst [$block findInst [database_name $name]]
+    if {[is_changed $name]} {
+        lappend targets $name
+        if {$inst eq "NULL"} {
+            lappend new_registers $name
+        }
+    } elseif {$inst eq "NULL"} {
+        utl::error FLW 72 "register $name is only in the ECO netlist and not named as changed"
+    }
+}
+utl::info FLW 73 "[llength $targets] changed registers, [llength $new_registers] of them new"
+
+# Fan-in cones of their data pins, back to registers, which are matched by name. A cone that
+# reaches a port would change a port path, which the partition's budgets forbid.
+set cone {}
+set leaves [dict create]
+set pending {}
+foreach name $targets {
+    foreach {pin net} [dict get $eco_pins $name] {
+        if {$pin ne "CLK"} {
+            lappend pending [resolve $net]
+        }
+    }
+}
+set visited [dict create]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited $net]} {
+        continue
+    }
+    dict set visited $net 1
+    if {![dict exists $eco_driver $net]} {
+        utl::error FLW 74 "the cone of the changed registers reaches the port or constant $net"
+    }
+    lassign [dict get $eco_driver $net] driver pin
+    if {[is_register $driver]} {
+        dict set leaves $net [list $driver $pin]
+        continue
+    }
+    lappend cone $driver
+    set master [$db findMaster [dict get $eco_master $driver]]
+    foreach {input input_net} [dict get $eco_pins $driver] {
+        if {[[$master findMTerm $input] getIoType] eq "INPUT"} {
+            lappend pending [resolve $input_net]
+        }
+    }
+}
+utl::info FLW 75 "[llength $cone] gates in the cones, [dict size $leaves] register outputs feed them"
+
+# Detailed placement needs empty sites, and the global router a first pass over the whole design
+# to start its incremental mode from.
+remove_fillers
+global_route
+global_route -start_incremental
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# new registers and cone gates
+set created {}
+set eco_instance [dict create]
+foreach name $new_registers {
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $eco_master $name]] [database_name $name]]
+    lappend created $inst
+    dict set eco_instance $name $inst
+}
+foreach name $cone {
+    set inst_name eco_[regsub -all {[^A-Za-z0-9]+} [string trim $name \\] _]
+    set inst_name [string trimright $inst_name _]
+    if {[$block findInst $inst_name] ne "NULL"} {
+        utl::error FLW 76 "instance $inst_name already exists"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster [dict get $eco_master $name]] $inst_name]
+    lappend created $inst
+    dict set eco_instance $name $inst
+}
+
+# Nets: a register output is the database register's own net, a gate output a new net.
+proc database_net {eco_net} {
+    global block leaves eco_instance
+    set eco_net [resolve $eco_net]
+    if {[dict exists $leaves $eco_net]} {
+        lassign [dict get $leaves $eco_net] register pin
+        if {[dict exists $eco_instance $register]} {
+            set inst [dict get $eco_instance $register]
+        } else {
+            set inst [$block findInst [database_name $register]]
+        }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] eq "NULL"} {
+            set net_name eco_[string trimright [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] _]_[string tolower $pin]
+            $iterm connect [odb::dbNet_create $block $net_name]
+        }
+        return [$iterm getNet]
+    }
+    set net_name eco_[string trimright [regsub -all {[^A-Za-z0-9]+} [string trim $eco_net \\] _] _]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $net_name]
+    }
+    return $net
+}
+
+set old_nets {}
+foreach name [concat $cone $targets] {
+    if {[dict exists $eco_instance $name]} {
+        set inst [dict get $eco_instance $name]
+    } else {
+        set inst [$block findInst [database_name $name]]
+    }
+    foreach {pin net} [dict get $eco_pins $name] {
+        if {$pin eq "CLK"} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        set new_net [database_net $net]
+        if {[$iterm getNet] eq $new_net} {
+            continue
+        }
+        if {[$iterm getNet] ne "NULL"} {
+            lappend old_nets [[$iterm getNet] getName]
+            $iterm disconnect
+        }
+        $iterm connect $new_net
+    }
+}
+set old_nets [lsort -unique $old_nets]
+
+# Dead gates: whatever drove only the old data pins goes, back to the first cell with another load.
+set removed {}
+set sweep $old_nets
+while {[llength $sweep]} {
+    set sweep [lassign $sweep net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} {
+        continue
+    }
+    foreach inst $drivers {
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set live 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+                set live 1
+            }
+        }
+        if {$live} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend sweep [[$iterm getNet] getName]
+            }
+        }
+        lappend removed "[$inst getName] [[$inst getMaster] getName]"
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+}
+foreach cell $removed {
+    utl::info FLW 77 "removed $cell"
+}
+utl::info FLW 78 "[llength $created] cells added, [llength $removed] removed"
+
+# Start places: each new cell goes to the mean of the cells it connects to, over a few rounds,
+# from the centre of the registers that the cones join.
+set position [dict create]
+set fixed_x {}
+set fixed_y {}
+set fixed_registers [lmap leaf [dict values $leaves] {lindex $leaf 0}]
+foreach register [lsort -unique [concat $fixed_registers $targets]] {
+    if {$register in $new_registers} {
+        continue
+    }
+    lassign [[$block findInst [database_name $register]] getLocation] x y
+    dict set position $register [list $x $y]
+    lappend fixed_x $x
+    lappend fixed_y $y
+}
+set centre [list [expr {[tcl::mathop::+ {*}$fixed_x] / [llength $fixed_x]}] \
+    [expr {[tcl::mathop::+ {*}$fixed_y] / [llength $fixed_y]}]]
+foreach name [concat $new_registers $cone] {
+    dict set position $name $centre
+}
+
+set neighbours [dict create]
+set load_of [dict create]
+foreach name [concat $cone $targets] {
+    foreach {pin net} [dict get $eco_pins $name] {
+        if {$pin ne "CLK" && [[$db findMaster [dict get $eco_master $name]] findMTerm $pin] ne "NULL"
+            && [[[$db findMaster [dict get $eco_master $name]] findMTerm $pin] getIoType] eq "INPUT"} {
+            dict lappend load_of [resolve $net] $name
+        }
+    }
+}
+foreach name [concat $new_registers $cone] {
+    set list {}
+    foreach {pin net} [dict get $eco_pins $name] {
+        if {$pin eq "CLK"} {
+            continue
+        }
+        set net [resolve $net]
+        if {[dict exists $eco_driver $net]} {
+            set driver [lindex [dict get $eco_driver $net] 0]
+            if {$driver ne $name} {
+                lappend list $driver
+            }
+        }
+        if {[dict exists $load_of $net]} {
+            foreach load [dict get $load_of $net] {
+                if {$load ne $name} {
+                    lappend list $load
+                }
+            }
+        }
+    }
+    dict set neighbours $name $list
+}
+for {set round 0} {$round < 30} {incr round} {
+    set next [dict create]
+    foreach name [concat $new_registers $cone] {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach other [dict get $neighbours $name] {
+            if {[dict exists $position $other]} {
+                lassign [dict get $position $other] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} {
+            dict set next $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+    }
+    set position [dict merge $position $next]
+}
+foreach name [concat $new_registers $cone] {
+    lassign [dict get $position $name] x y
+    set inst [dict get $eco_instance $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# A new register takes the clock leaf of the nearest changed register on its clock, so that the
+# scaling stage sees no skew between its registers, else of the nearest register on that clock.
+foreach name $new_registers {
+    set eco_clock [dict get [dict get $eco_pins $name] CLK]
+    lassign [dict get $position $name] x y
+    set best ""
+    foreach other [dict keys $eco_master] {
+        if {$other eq $name || ![is_register $other] || ![dict exists [dict get $eco_pins $other] CLK]
+            || [dict get [dict get $eco_pins $other] CLK] ne $eco_clock} {
+            continue
+        }
+        set inst [$block findInst [database_name $other]]
+        if {$inst eq "NULL" || [$inst findITerm D] eq "NULL" || [dict exists $eco_instance $other]} {
+            continue
+        }
+        lassign [$inst getLocation] other_x other_y
+        set score [expr {abs($other_x - $x) + abs($other_y - $y) + ([is_changed $other] ? 0 : 1e9)}]
+        if {$best eq "" || $score < $best_score} {
+            set best $inst
+            set best_score $score
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 79 "no register shares the clock $eco_clock of $name"
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    [[dict get $eco_instance $name] findITerm CLK] connect $leaf
+    utl::info FLW 80 "[database_name $name] takes clock [$leaf getName] beside [$best getName]"
+}
+
+# Legalization moves only the cells that the frozen layout does not have, and the ones that
+# repair has resized.
+proc legalize_new_cells {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name]
+            && [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+legalize_new_cells
+set farthest 0
+foreach name [concat $new_registers $cone] {
+    lassign [dict get $position $name] x y
+    lassign [[dict get $eco_instance $name] getLocation] placed_x placed_y
+    set farthest [expr {max($farthest, abs($placed_x - $x) + abs($placed_y - $y))}]
+}
+utl::info FLW 81 [format "new cells legalized at most %.1f um from their start places" [expr {double($farthest) / $dbu}]]
+
+# Every net with a new, resized, rewired or removed pin is routed again.
+proc unroute_changed_nets {} {
+    set touched {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::cells_before $name] && [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net_name $::old_nets {
+        set net [$::block findNet $net_name]
+        if {$net ne "NULL"} {
+            lappend touched $net
+        }
+    }
+    set touched [lsort -unique $touched]
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return [llength $touched]
+}
+
+unroute_changed_nets
+global_route -end_incremental
+
+# Timing repair on the new cells and nets alone, from the global routes. Setup is repaired with a
+# margin of 60 ps: in the first full run of this stage the worst endpoints read +13.4 ps here and
+# -44.2 ps once routed and extracted. Every frozen cell and net
+# is held with dont_touch for it, and freed again after. Pin swaps, clones and buffer removal are
+# left out, since OpenDB stops the session (ODB-0372) where they would reconnect a held net.
+set new_names [dict create]
+foreach inst $created {
+    dict set new_names [$inst getName] 1
+}
+set held {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {![$object isDoNotTouch] && ![dict exists $new_names $name] && ![string match eco_* $name]} {
+        $object setDoNotTouch 1
+        lappend held $object
+    }
+}
+set_dont_use $dont_use_cells
+estimate_parasitics -global_routing
+report_corner_slack
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 60 -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 15
+foreach object $held {
+    $object setDoNotTouch 0
+}
+
+global_route -start_incremental
+legalize_new_cells
+set routed [unroute_changed_nets]
+global_route -end_incremental
+
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+utl::info FLW 82 "$added cells added, $resized frozen cells resized and $moved moved, $routed nets to route"
+if {$resized || $moved} {
+    utl::error FLW 87 "the ECO changed cells of the frozen layout"
+}
+
+estimate_parasitics -global_routing
+report_corner_slack
+set endpoints {}
+foreach name $targets {
+    lappend endpoints [get_pins [database_name $name]/D]
+}
+report_checks -path_delay max -scenes SS -to $endpoints -format end -group_path_count 5
+report_checks -path_delay min -scenes FF -to $endpoints -format end -group_path_count 5
+
+# The SRAMs' nets are routed afresh as well, as in the frozen ECO stage: with their old wires in
+# place, the detailed router found no access point on SRAM pins beside the new cells (DRT-1231).
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# Should the detailed router still stop on a pin with no access point (DRT-1231), the net of that
+# pin is routed afresh too.
+set reports $results/reports
+file mkdir $reports
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {$attempt == 4 || ![llength $pins]} {
+        utl::error FLW 83 "detailed route stopped: $message"
+    }
+    foreach {line pin_name} $pins {
+        set separator [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+        set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+        utl::warn FLW 84 "routing [$net getName] afresh for pin $pin_name"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+if {![design_is_routed]} {
+    utl::error FLW 85 "some nets are left unrouted after the ECO"
+}
+
+# fill as in the route stage
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+report_design_area
+write_db $results/6_eco.odb
