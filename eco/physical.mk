@@ -81,7 +81,12 @@ eco_partition_lef := $(eco_partition_dir)/views/pic_partition.lef
 
 .PHONY: eco-top eco-signoff-steps
 
-eco-top: $(eco_top_dir)/6_final.gds
+eco-top: $(eco_top_dir)/6_final.odb $(eco_top_dir)/6_final.gds
+
+# The top's database is the frozen one, copied so that the ECO's sign-off compares it with its start.
+$(eco_top_dir)/6_final.odb: $(top_dir)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(eco_top_dir)/6_final_gds.stamp: $(top_dir)/6_final.odb $(eco_partition_dir)/6_final.gds $(eco_partition_lef) FORCE
 	$(call stamp,,$(top_dir)/6_final.def $(eco_partition_dir)/6_final.gds $(eco_partition_lef) flow/top/stream.py \

@@ -2,8 +2,9 @@
 # are hashed, never remade, so a set follows whatever its build folders hold.
 # Included after flow/flow.mk and flow/top/top.mk.
 
-# The frozen design by default. The ECO set takes the ECO partition and a top built on its views:
-#   make handoff HANDOFF_SET=eco TOP_DIR=<top build on the ECO partition>
+# The frozen design by default. The ECO set takes the ECO partition, the frozen top's layout and
+# the top's GDS streamed with the ECO partition (make eco-top):
+#   make handoff HANDOFF_SET=eco
 HANDOFF_SET ?= frozen
 handoff_partition_dir.frozen := $(partition_dir)
 handoff_partition_dir.eco := build/pic_partition_eco
@@ -12,7 +13,12 @@ handoff_partition_config.eco := signoff/pic_partition_eco.toml
 HANDOFF_PARTITION_DIR ?= $(handoff_partition_dir.$(HANDOFF_SET))
 HANDOFF_PARTITION_CONFIG ?= $(handoff_partition_config.$(HANDOFF_SET))
 TOP_DIR ?= $(top_dir)
-HANDOFF_TOP_CONFIG ?= signoff/herderite_pic.toml
+handoff_top_config.frozen := signoff/herderite_pic.toml
+handoff_top_config.eco := signoff/herderite_pic_eco.toml
+handoff_top_gds.frozen := $(TOP_DIR)/6_final.gds
+handoff_top_gds.eco := build/herderite_pic_eco/6_final.gds
+HANDOFF_TOP_CONFIG ?= $(handoff_top_config.$(HANDOFF_SET))
+HANDOFF_TOP_GDS ?= $(handoff_top_gds.$(HANDOFF_SET))
 OPENROAD_HANDOFF ?= $(OPENROAD_BACKEND)
 
 ifeq ($(HANDOFF_PARTITION_DIR),)
@@ -25,7 +31,7 @@ handoff_partition_libs := $(foreach corner,ss tt ff,$(HANDOFF_PARTITION_DIR)/vie
 handoff_partition_inputs := $(addprefix $(HANDOFF_PARTITION_DIR)/,6_final.gds 6_final.v 6_final.spef \
 	views/pic_partition.lef) $(handoff_partition_libs)
 handoff_top_views := $(foreach corner,ss tt ff,$(handoff_work)/herderite_pic_$(corner).lib)
-handoff_top_inputs := $(addprefix $(TOP_DIR)/,6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.stamp)
+handoff_top_inputs := $(addprefix $(TOP_DIR)/,6_final.odb 6_final.v 6_final.spef 6_final.stamp) $(HANDOFF_TOP_GDS)
 handoff_sdc = $(shell $(PYTHON_EXE) flow/handoff.py --list-sdc $(1))
 
 .PHONY: handoff
@@ -53,10 +59,11 @@ $(handoff_dir)/pic_partition/README.md: $(handoff_work)/pic_partition.stamp
 		--build $(HANDOFF_PARTITION_DIR) --lef $(HANDOFF_PARTITION_DIR)/views/pic_partition.lef \
 		--libs $(handoff_partition_libs) --out $(@D) --view-note "$(handoff_partition_note)"
 
-# The top must have been built on the partition views of this set, which its final stamp hashes.
+# The frozen top must have been built on the frozen partition's views, which its final stamp hashes.
+# The ECO set keeps the frozen top, which its own sign-off configuration times on the ECO views.
 $(handoff_work)/herderite_pic_views.stamp: FORCE
 	$(call require,$(handoff_top_inputs) $(handoff_partition_libs))
-	@for lib in $(filter %_ss.lib %_ff.lib,$(handoff_partition_libs)); do \
+	@for lib in $(if $(filter frozen,$(HANDOFF_SET)),$(filter %_ss.lib %_ff.lib,$(handoff_partition_libs))); do \
 	    grep -q "^$$(sha256sum < $$lib | cut -d ' ' -f 1) " $(TOP_DIR)/6_final.stamp \
 	        || { echo "handoff: $(TOP_DIR) was not built on $$lib"; exit 1; }; \
 	done
@@ -83,5 +90,5 @@ $(handoff_work)/herderite_pic.stamp: $(handoff_top_views) $(handoff_work)/herder
 
 $(handoff_dir)/herderite_pic/README.md: $(handoff_work)/herderite_pic.stamp
 	@$(PYTHON_EXE) flow/handoff.py --level herderite_pic --config $(HANDOFF_TOP_CONFIG) \
-		--build $(TOP_DIR) --lef $(handoff_work)/herderite_pic.lef --libs $(handoff_top_views) --out $(@D) \
+		--build $(TOP_DIR) --gds $(HANDOFF_TOP_GDS) --lef $(handoff_work)/herderite_pic.lef --libs $(handoff_top_views) --out $(@D) \
 		--view-note "$(handoff_top_note)"

@@ -135,6 +135,7 @@ def main():
     parser.add_argument("--level")
     parser.add_argument("--config")
     parser.add_argument("--build", help="level build folder with 6_final.gds, .v and .spef")
+    parser.add_argument("--gds", help="the level's GDS, if not the build folder's 6_final.gds")
     parser.add_argument("--lef")
     parser.add_argument("--libs", nargs=3, metavar=("SS", "TT", "FF"))
     parser.add_argument("--view-note", default="", help="a sentence on where the views came from")
@@ -155,7 +156,7 @@ def main():
     config = read_config(args.config)
     mode_list = modes(config, args.config)
     inputs = {
-        f"{level}.gds": build / "6_final.gds",
+        f"{level}.gds": Path(args.gds) if args.gds else build / "6_final.gds",
         f"{level}.lef": Path(args.lef),
         f"{level}.v": build / "6_final.v",
         f"{level}_ss.spef": build / "6_final.spef",

@@ -11,7 +11,7 @@ eco = "build/herderite_pic_eco"
 
 [files]
 synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
+odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
 [[mode]]
@@ -51,10 +51,11 @@ what = "constant_output"
 names = ["ext_data[31]"]
 reason = "bit 31 of every ext word is 0 by the interface specification (ext word format)"
 
-# The top is not touched by the ECO: its routed database is the frozen one, and its GDS is streamed
-# again only to take the ECO partition's GDS.
+# The top is not touched by the ECO: its database is a copy of the frozen one, and its GDS is
+# streamed again only to take the ECO partition's GDS. The start is the frozen top's final DEF,
+# written by its own final stage, since the command takes no start that is the final layout itself.
 [frozen]
-start = "$build/6_final.odb"
+start = "$build/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[goal]]

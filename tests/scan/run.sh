@@ -27,6 +27,9 @@ MODELS="$out/cells.v" yosys -q -l "$out/models.log" -c "$here/models.tcl"
     for cell in $(cat "${netlists[@]}" | grep -oE '^\s*SDFHx[0-9]+_ASAP7_75t_[A-Z]+' | sort -u); do
         echo "\`SCAN_FLOP($cell)"
     done
+    for cell in $(cat "${netlists[@]}" | grep -oE '^\s*DFFHQNx[0-9]+_ASAP7_75t_[A-Z]+' | sort -u); do
+        echo "\`PLAIN_FLOP($cell)"
+    done
     for cell in $(cat "${netlists[@]}" | grep -oE '^\s*ICG[0-9a-zA-Z]+_ASAP7_75t_[A-Z]+' | sort -u); do
         echo "\`CLOCK_GATE($cell)"
     done

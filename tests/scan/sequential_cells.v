@@ -25,3 +25,10 @@ module name (input CLK, input D, output reg Q); \
         if (!CLK) \
             Q <= #0.05 D; \
 endmodule
+
+// flop without scan, as the late change's factor registers
+`define PLAIN_FLOP(name) \
+module name (input CLK, input D, output reg QN); \
+    always @(posedge CLK) \
+        QN <= #0.05 !D; \
+endmodule
