@@ -316,12 +316,13 @@ routed database by sizing cells and adding hold buffers, and routes only
 the changed nets again. ``TOP_DIR`` selects the top's build folder
 (``build/herderite_pic`` by default).
 
-The views of the ECO design come from the ECO partition and a top built on
-that partition's views, and go to ``build/handoff/eco``:
+The views of the ECO design come from the ECO partition (``make eco-final
+eco-views``) and the frozen top's layout, whose GDS is streamed again with
+the ECO partition (``make eco-top``), and go to ``build/handoff/eco``:
 
 ::
 
-    make handoff HANDOFF_SET=eco TOP_DIR=<top build on the ECO partition's views>
+    make handoff HANDOFF_SET=eco
 
 =====================  ===================================================================
 view                   content
@@ -365,5 +366,13 @@ team, the outline, pins, keep-out, power grid and port budgets of these
 notes therefore hold for the ECO design too. The GDS, netlist, SPEF and
 Liberty change with the partitions' contents and must be taken again from
 the ECO build. The ECO's layout is built on the signed-off partition's
-routed database and has its own sign-off configuration. It has no finished
-run yet, so none of its figures are given here.
+routed database and has its own sign-off configuration at each level.
+
+In run r12 the ECO added 365 cells to each partition, in the channel
+between the chip buffers and the code tables, and moved, resized or removed
+none of the frozen ones. Both levels of the ECO design pass sign-off there.
+The partition's setup at SS is +12.0 ps and its hold at FF +4.7 ps, against
++23.0 and +5.0 ps in the frozen partition. Flat timing with the ECO
+partition in its four places meets setup at SS and hold at FF in both
+modes, and the top's scan flush passes on all 8 chains. The six factor
+registers of each partition are not on a scan chain.

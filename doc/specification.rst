@@ -561,6 +561,13 @@ through the selects and the adder to ``scaled``. It leaves 309 ps of the
 period before uncertainty, derates and wires, so the stage is expected to
 keep the 200 ps that the frozen plan set aside.
 
+On the routed partition (run r12) the stage kept less than that. The
+frozen tree clocks ``sum_real_q`` and ``sum_imag_q`` about 56 ps after
+``scaled`` at SS, since the frozen stage had no logic to time, and the
+wires of the 365 added cells cost about 30 ps more than the global routes
+showed. The stage met timing with +12.0 ps at SS after two of its cells
+moved to SLVT, and it is the partition's worst path.
+
 The ECO has its own make targets in ``eco/eco.mk``. They build the copy
 under ``build/eco`` with the case folder of the frozen design, in which the
 ECO cases of ``tests/cases_eco`` take the place of those of the same name.

@@ -127,3 +127,23 @@ is at FF. A dash means the stage that gives the figure was not reached.
      - 0
      - 0 in 270 windows
      - 5,502 um2 cells, die 448.74 x 299.16 um
+   * - r12
+     - 02ad657 and the next
+     - pic_partition ECO, herderite_pic ECO
+     - physical ECO of the late change on r08's routed partition, whole sign-off of both levels: PASS
+     - +12.0 (partition, sign-off)
+     - 0 (sign-off)
+     - +4.7 (partition, sign-off)
+     - 0
+     - 0
+     - 365 cells added, 8,562 um2 partition cells
+   * - r13
+     - 572611e, e037231
+     - both
+     - clean-checkout make signoff: DRT-1231 in the partition's ECO stage (fixed, resumed), partition sign-off FAIL on one port register's slew (453 ps), top built to GDS
+     - +23.4 (partition, final stage)
+     - -
+     - +4.8 (partition, final stage)
+     - -
+     - -
+     - -

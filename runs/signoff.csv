@@ -13,6 +13,20 @@ herderite_pic,setup_slack_ns,0
 herderite_pic,synth_cells,23798
 herderite_pic,timed_endpoints,34032
 herderite_pic,wire_length_um,380101
+herderite_pic_eco,bench_cycles,27789
+herderite_pic_eco,bench_iteration_cycles,3072
+herderite_pic_eco,cell_area_um2,5501.69
+herderite_pic_eco,core_area_um2,132634
+herderite_pic_eco,die_area_um2,134245
+herderite_pic_eco,excepted_endpoints,0
+herderite_pic_eco,exceptions,2
+herderite_pic_eco,hold_slack_ns,0.008319
+herderite_pic_eco,period_ns,0.814
+herderite_pic_eco,power_mw,472.167
+herderite_pic_eco,setup_slack_ns,0
+herderite_pic_eco,synth_cells,23798
+herderite_pic_eco,timed_endpoints,34032
+herderite_pic_eco,wire_length_um,380101
 pic_partition,bench_cycles,27789
 pic_partition,bench_iteration_cycles,3072
 pic_partition,cell_area_um2,8522.77
@@ -27,3 +41,17 @@ pic_partition,setup_slack_ns,0.022977
 pic_partition,synth_cells,43097
 pic_partition,timed_endpoints,42336
 pic_partition,wire_length_um,244168
+pic_partition_eco,bench_cycles,27789
+pic_partition_eco,bench_iteration_cycles,3072
+pic_partition_eco,cell_area_um2,8562.15
+pic_partition_eco,core_area_um2,22479.6
+pic_partition_eco,die_area_um2,22805.5
+pic_partition_eco,excepted_endpoints,0
+pic_partition_eco,exceptions,2
+pic_partition_eco,hold_slack_ns,0.004683
+pic_partition_eco,period_ns,0.814
+pic_partition_eco,power_mw,99.2478
+pic_partition_eco,setup_slack_ns,0.01196
+pic_partition_eco,synth_cells,43419
+pic_partition_eco,timed_endpoints,42348
+pic_partition_eco,wire_length_um,251429

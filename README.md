@@ -23,7 +23,21 @@ The RTL is frozen (commit f766cf5), with the partition and die outlines
 (see the specification, section RTL freeze). Both levels reach GDS under
 make and have had a whole `signoff run`. The partition is signed off:
 SIGNOFF PASS in run r08, and again on the same database in run r11, whose
-partition GDS was streamed anew. The top is signed off too: SIGNOFF PASS in run r11 (29 checks passed), after its tree was rebuilt from the leaves and an ECO stage on the routed database mended the last two setup endpoints. Flat timing, both scan flushes and every own target check pass on that build.
+partition GDS was streamed anew. The top is signed off too: SIGNOFF PASS in
+run r11 (29 checks passed), after its tree was rebuilt from the leaves and
+an ECO stage on the routed database mended the last two setup endpoints.
+Flat timing, both scan flushes and every own target check pass on that
+build.
+
+The late change, partial cancellation, is built as a physical ECO on the
+signed-off partition's routed database (run r12, commit 02ad657 and the
+scripts of this commit's `eco/`). It added 365 cells to the partition and
+moved, resized or removed none of the frozen ones. The top is unchanged.
+The ECO design passes sign-off at both levels (SIGNOFF PASS for
+`pic_partition_eco` and `herderite_pic_eco`), and flat timing, the top's
+scan flush and the ECO's own checks pass on it. Release 1.0 is not
+recorded: it needs one `make signoff` from a clean checkout, which no
+session has yet run to the end (see Open).
 
 The partition's figures come from commit 8e64b22, the top's from the scripts
 of commits 96eae95 (up to routing) and b004393 (ECO and final stage). The
@@ -49,7 +63,7 @@ clean checkout, which no session has run to the end.
 | scan shift through every chain | all chains | partition 8 of 8; top 8 of 8 (48,395 flops and 32 lockup latches) | `make partition-scan-check`, `make top-scan-check` |
 | control outputs known after reset (four-state) | none unknown | passes | `make four-state` |
 | flat timing across both levels | setup and hold met | func setup 0.0 ps (no violation) and hold +2.0 ps; shift hold +10.0 ps; every placed context met | `make flat-timing` on r11 |
-| hold buffers at the top | none planned | +8.3 psBUF | `make top-hold-report` on r10, r11 |
+| hold buffers at the top | none planned | 4,994 (r11), against 10,191 in r10 | `make top-hold-report` on r10, r11 |
 | standard cells at synthesis | planned 43,097 a partition and 23,798 at the top (specification, section Size; the statement of work estimated 24,000 and 14,000) | 43,097 and 23,798 | r08, r10 |
 
 ## Sign-off
@@ -61,6 +75,22 @@ off. The last whole runs:
 |---|---|---|---|
 | `pic_partition` | r11, `build/pic_partition` (the database of r08) | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
 | `herderite_pic` | r11, `build/top_r15` on the partition of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
+| `pic_partition_eco` | r12, `build/pic_partition_eco` on the database of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
+| `herderite_pic_eco` | r12, the top of r11 with the ECO partition | SIGNOFF PASS, 30 checks passed, figures in `runs/signoff.csv` | none |
+
+The ECO figures: partition setup +12.0 ps at SS and hold +4.7 ps at FF,
+365 cells added against the planned 600 at most, none moved, resized or
+removed; bench 3,072 cycles an iteration; partition coverage 100% of lines
+and branches, mutants 26 of 30 and 17 of 20 in control. The ECO top is the
+frozen top's database, compared with the frozen top's final DEF: every
+frozen item holds, with no cell added, moved, resized or removed and no
+net routed again; its setup is 0.0 ps (the borrowing lockup latch), hold
++8.3 ps, port-register skew 39.6 ps, coverage 98.8% of lines and 97.0% of
+branches, mutants 28 of 30 and 19 of 20. Flat timing of the ECO design: func setup 0.0 ps (no
+violation), func hold +3.4 ps, shift hold +10.0 ps, every placed context
+met. The top's scan flush passes on all 8 chains. Latency 6 and 7 cycles
+against budgets of 6 and 7 (`make eco-targets`). Run record:
+`runs/r12_partition_eco.rst`, picture `runs/pic_partition_eco_routed.png`.
 
 Every miss stands in `signoff/pending` with its figure, and the run
 records in `runs/` give the tool's own lines. No row there blames the
@@ -83,8 +113,11 @@ levels, with each partition's boundary timed on its own in all four
 placed contexts; the project's own checks for the targets that the
 sign-off command does not measure, each shown to fail on a bad input
 (`make targets-test`); the late change as an ECO patch with its model,
-cases and bench runs (`make eco-bench`, 17 of 17); the hand-off views
-(`make handoff`); the integration notes (`doc/integration.rst`).
+cases and bench runs (`make eco-bench`, 17 of 17), built as a physical ECO
+on the partition's routed database and signed off at both levels with flat
+timing and the scan flush (run r12); the hand-off views of both designs
+(`make handoff`, `make handoff HANDOFF_SET=eco`); the integration notes
+(`doc/integration.rst`).
 
 Open:
 
@@ -100,8 +133,23 @@ Open:
   those of the scan links from the 1,122 links between clock leaves, and
   most of the rest from the SRAMs' read paths, since the SRAMs are now
   clocked ahead;
-- the physical ECO of the late change on the partition's routed database,
-  its sign-off at both levels and release 1.0 are not finished;
+- release 1.0: `make signoff` now builds and signs off both designs as
+  parallel steps (`make -j3 signoff`), but the one run from a clean
+  checkout has not finished. This session's run (a clean clone of commit
+  572611e) stopped in the partition's ECO stage on DRT-1231, since the
+  clean rebuild's placement differed from r08's by 0.2 um of HPWL; the
+  stage now routes the named nets afresh (commit e037231), and the run,
+  resumed there, passed it in two attempts and built the top to GDS. The
+  rebuilt partition then failed its sign-off on one slew: the placer put
+  the port register of `smp_data[10]` about 195 um from its pin, and the
+  moved input buffer's BUFx2 drives that wire alone (453 ps against
+  320 ps; run r13). The flow does not yet hold port registers to their
+  pins, so a clean rebuild is not yet signed off, and
+  `signoff run --release` has not been run;
+- the ECO's six factor registers per partition are not on a scan chain;
+- the ECO's finish and views scripts (`eco/partition_finish.tcl`,
+  `eco/partition_views.tcl`) repeat the partition's, differing only in the
+  input database and thread count;
 - in shift mode, flat timing constrains only four or five endpoints per
   partition and direction across the levels: the paths launched by the
   lockup latches come out unconstrained at SS, and one lane register of
@@ -139,6 +187,18 @@ those 55 points, so the sweep can catch a fault. The argument for each:
 | partition | 95 | bit 3 of the idle despread count toggles | the held count is used only while `despread_valid` is low, and `despread_start` reloads zero before the next valid cycle |
 | partition | 101 | `d1_valid` resets to 1, one phantom token | the token's weight read, residual load and ring turn are all overwritten before use: reset frees every position, and the first slot of each block reloads every ring entry and the residual registers |
 
+The ECO design's sign-off runs (r12) draw their mutants from the patched
+RTL. In the partition the same seven survive (numbered 8, 10, 12, 26, 96,
+101 and 104 there), with the same arguments; none lies in the ECO's own
+logic, and the six ECO runs, with both mid-run resets, catch none of them.
+Mutant 101 could also load the factor early, but every run loads the
+factor again in slot 0 of block 0, before the scaling stage reads it. At
+the top, mutants 15 and 96 survive as above, and mutant 10 (the
+configuration registers' clock gate held open) survives as undecided: it
+only rewrites the configuration registers while `cfg_valid` is low, which
+the partitions ignore, and the frozen top's run set it aside by proof,
+while on the ECO RTL the same proof did not finish in its time.
+
 ## Use
 
 The test command is `make test`. It runs the model's self-tests, checks
@@ -148,9 +208,10 @@ four-state reset simulation in Icarus, the own checks on their bad
 inputs, and the ECO design's case check and 17 bench runs. `make ci` adds what CI runs: `signoff run` on the top for lock,
 design, bench, coverage and mutants, the partition flow through global
 placement, the floorplan check and `signoff run --early` on both levels.
-`make signoff`, outside CI, rebuilds both levels from the checkout to GDS
-and runs the sign-off command, flat timing, both scan flushes and the own
-checks, then prints a summary.
+`make signoff`, outside CI, rebuilds both levels from the checkout to GDS,
+builds the ECO design on them, and runs the sign-off command, flat timing,
+the scan flushes and the own checks on both designs, then prints a
+summary.
 
 | make target | result |
 |---|---|
@@ -164,8 +225,9 @@ checks, then prints a summary.
 | `flat-timing`, `top-scan-check` | flat timing of both levels, scan flush of the whole chip |
 | `targets-check`, `targets-test` | own checks on the builds, and on their bad inputs |
 | `eco-rtl`, `eco-bench`, `eco-cases-check`, `eco-targets` | the ECO design: patched RTL copy in `build/eco/`, its bench runs, cases and targets |
+| `eco-synth`, `eco-layout`, `eco-final`, `eco-views`, `eco-top` | the ECO's layout in `build/pic_partition_eco/` on the frozen partition's routed database, its views, and the top's GDS with it in `build/herderite_pic_eco/` |
 | `handoff` | views of both levels in `build/handoff/<set>/` (Liberty an estimate on the SRAMs' typical views) |
-| `signoff` | every level to GDS, sign-off and every own check |
+| `signoff` | both designs, every level to GDS, sign-off and every own check, as steps that `make -j3 signoff` runs side by side |
 | `flow-ci`, `floorplan-check`, `ci` | what CI runs |
 
 Stages rerun only when the content of their inputs changes. `build/` is
