@@ -73,11 +73,37 @@ made in this run, is to keep the port registers at their pins, or to
 repeat the wire after the buffer's move, and then to rebuild from
 placement.
 
+The top and flat timing
+-----------------------
+
+The top's sign-off on the rebuilt top passed 27 checks, slack among them
+(setup 0.0 ps, hold +3.9 ps), and failed two. Levels failed because the
+partition's run had failed. Record failed because the rebuilt top's wire
+length differs from r11's:
+
+::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail pic_partition: build/signoff/pic_partition/report.json says FAIL
+    FAIL  record       15 of 16 items passed, 0 s
+            fail wire_length_um: 3.9797e+05, recorded as 3.801e+05 (within 7.6e+03)
+
+Flat timing of the rebuilt levels missed hold at FF in both modes, at
+input ports of the top: func -12.6 ps on 14 endpoints (``scan_in[4]``,
+``llr_position[0]``, ``ext_ready`` into the output queue's read pointers),
+shift -3.9 ps on 3. The make step still printed PASS for it, because flat
+timing counts violating endpoints but does not fail on them, as the README
+lists. Setup at SS met in both modes.
+
 Where it stands
 ---------------
 
-The run was still in the top's sign-off when this record was written.
-The session's end stops it, so the top's sign-off, flat timing, the scan
-flushes and the own checks of this run are not known. ``make signoff``
-now runs its steps side by side under ``make -j3 signoff``, so that the
+The run was still running its scan flushes and own checks when this
+record was written, and the session's end stops it. A clean rebuild is
+therefore not signed off at either level. The flow's results move with
+small placement differences (0.2 um of HPWL at the partition), and three
+of its guards proved too weak for that: port registers are not held to
+their pins, the top's port-input hold is not repaired against the flat
+reference, and flat timing does not fail on a miss. ``make signoff`` now
+runs its steps side by side under ``make -j3 signoff``, so that the
 partition's sign-off and the ECO layout overlap the top's build.

@@ -140,7 +140,7 @@ is at FF. A dash means the stage that gives the figure was not reached.
    * - r13
      - 572611e, e037231
      - both
-     - clean-checkout make signoff: DRT-1231 in the partition's ECO stage (fixed, resumed), partition sign-off FAIL on one port register's slew (453 ps), top built to GDS
+     - clean-checkout make signoff: DRT-1231 in the partition's ECO stage (fixed, resumed), partition sign-off FAIL on one port register's slew (453 ps), top sign-off FAIL on levels and record, flat hold -12.6 ps at input ports
      - +23.4 (partition, final stage)
      - -
      - +4.8 (partition, final stage)

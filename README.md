@@ -144,7 +144,11 @@ Open:
   the port register of `smp_data[10]` about 195 um from its pin, and the
   moved input buffer's BUFx2 drives that wire alone (453 ps against
   320 ps; run r13). The flow does not yet hold port registers to their
-  pins, so a clean rebuild is not yet signed off, and
+  pins. The rebuilt top passed slack at sign-off but failed levels (the
+  partition's verdict) and record (wire length 397,970 um against r11's
+  380,100 um), and flat timing of the rebuild missed hold at FF at the
+  top's input ports (func -12.6 ps on 14 endpoints, shift -3.9 ps on 3).
+  So a clean rebuild is not yet signed off at either level, and
   `signoff run --release` has not been run;
 - the ECO's six factor registers per partition are not on a scan chain;
 - the ECO's finish and views scripts (`eco/partition_finish.tcl`,
@@ -154,9 +158,10 @@ Open:
   partition and direction across the levels: the paths launched by the
   lockup latches come out unconstrained at SS, and one lane register of
   chain 7 in `u_part0` has no shift path at all. The cause is not found;
-- flat timing counts violating endpoints in the contexts table but does
-  not fail on them, and no check proves that no path runs straight from
-  one partition into another;
+- flat timing counts violating endpoints but does not fail on them, so
+  the `make signoff` summary printed PASS for the clean rebuild's flat
+  hold misses (run r13), and no check proves that no path runs straight
+  from one partition into another;
 - no synthesis at LANES = 3, so review finding R4 rests on an estimate
   (specification, section Size);
 - surviving mutants, for which no legal stimulus was found (table
