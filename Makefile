@@ -26,6 +26,11 @@ signoff: $(addprefix step-,$(signoff_steps) $(eco_signoff_steps))
 
 SIGNOFF_JOBS ?= 8
 
+# Options for the sign-off runs of make signoff, such as --record --release for a release run. The
+# runs take turns, so that each one that records reads and writes runs/signoff.csv alone.
+SIGNOFF_ARGS ?=
+SIGNOFF_RUN = flock build/.signoff.lock signoff run
+
 .PHONY: test cases-check ci ci-signoff ci-early floorplan-check signoff
 
 # the test command

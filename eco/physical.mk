@@ -115,10 +115,10 @@ step-eco-top: step-eco-layout top-final | signoff-begin
 	-@tests/targets/run_check.sh eco-top $(MAKE) --no-print-directory eco-top
 
 step-signoff-partition-eco: step-eco-layout | signoff-begin
-	-@tests/targets/run_check.sh signoff-partition-eco signoff run signoff/pic_partition_eco.toml -j $(SIGNOFF_JOBS)
+	-@tests/targets/run_check.sh signoff-partition-eco $(SIGNOFF_RUN) signoff/pic_partition_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 step-signoff-top-eco: step-eco-top step-signoff-partition-eco | signoff-begin
-	-@tests/targets/run_check.sh signoff-top-eco signoff run signoff/herderite_pic_eco.toml -j $(SIGNOFF_JOBS)
+	-@tests/targets/run_check.sh signoff-top-eco $(SIGNOFF_RUN) signoff/herderite_pic_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 step-flat-timing-eco: step-eco-layout top-final | signoff-begin
 	-@tests/targets/run_check.sh flat-timing-eco $(MAKE) --no-print-directory flat-timing $(eco_flat)

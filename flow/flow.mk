@@ -85,7 +85,7 @@ $(partition_dir)/3_pdn.odb: $(partition_dir)/3_pdn.stamp
 
 # partition scan swap and global placement
 $(partition_dir)/4_1_global_place.stamp: $(partition_dir)/3_pdn.odb FORCE
-	$(call stamp,,$< flow/partition/global_place.tcl $(openroad_common) $(partition_sdc))
+	$(call stamp,,$< flow/partition/global_place.tcl flow/scripts/port_registers.tcl $(openroad_common) $(partition_sdc))
 
 $(partition_dir)/4_1_global_place.odb: $(partition_dir)/4_1_global_place.stamp
 	$(call run,$(partition_dir)/4_1_global_place.log,env RESULTS=$(partition_dir) SDC_FILES="$(partition_sdc)" \

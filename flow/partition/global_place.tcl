@@ -51,6 +51,10 @@ remove_buffers
 buffer_ports
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
+# Port registers go to their pins; legalization and repair follow in the next stage.
+source flow/scripts/port_registers.tcl
+place_port_registers 20 3 {clk rst_n scan_en scan_in scan_out}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -24,11 +24,13 @@ TOP_SCAN_OUT ?= build/flat/$(notdir $(FLAT_TOP_DIR))/scan_check
 .PHONY: flat-timing top-scan-check
 .PRECIOUS: $(FLAT_OUT)/%/flat.stamp
 
-# One session for each mode and corner, with setup at SS and hold at FF.
+# One session for each mode and corner, with setup at SS and hold at FF. Each session reports
+# what it finds; the target fails when any session has a violating endpoint.
 flat-timing: $(FLAT_OUT)/contexts.txt $(foreach session,$(flat_sessions),$(FLAT_OUT)/$(session)/summary.txt)
 	@cat $(filter %/summary.txt,$^) > $(FLAT_OUT)/summary.txt
 	@cat $(FLAT_OUT)/contexts.txt
 	@cat $(FLAT_OUT)/summary.txt
+	@python3 tests/targets/flat_verdict.py $(FLAT_OUT)/summary.txt
 
 # The sessions' boundary figures side by side, as a table for the specification. A context or
 # session without figures fails the target.

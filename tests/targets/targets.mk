@@ -62,10 +62,10 @@ signoff-begin:
 	@rm -f $(signoff_summary)
 
 step-signoff-partition: partition-final partition-views | signoff-begin
-	-@tests/targets/run_check.sh signoff-partition signoff run signoff/pic_partition.toml -j $(SIGNOFF_JOBS)
+	-@tests/targets/run_check.sh signoff-partition $(SIGNOFF_RUN) signoff/pic_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 step-signoff-top: top-final step-signoff-partition | signoff-begin
-	-@tests/targets/run_check.sh signoff-top signoff run signoff/herderite_pic.toml -j $(SIGNOFF_JOBS)
+	-@tests/targets/run_check.sh signoff-top $(SIGNOFF_RUN) signoff/herderite_pic.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 step-flat-timing: partition-final top-final | signoff-begin
 	-@tests/targets/run_check.sh flat-timing $(MAKE) --no-print-directory flat-timing
@@ -104,6 +104,11 @@ targets-test:
 		$(TARGETS_OPENROAD) tests/targets/channels.tcl)
 	$(call expect,fail,channels_wide,env DEF=$(targets_cases)/channels_wide.def LEFS="$(targets_fixture_lefs)" \
 		$(TARGETS_OPENROAD) tests/targets/channels.tcl)
+	$(call expect,pass,flat_good,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_good.txt)
+	$(call expect,fail,flat_hold_miss,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_hold_miss.txt)
+	$(call expect,fail,flat_missing_session,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_missing_session.txt)
+	$(call expect,fail,flat_unparsed,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_unparsed.txt)
+	$(call expect,fail,flat_missing,python3 tests/targets/flat_verdict.py $(targets_cases)/absent.txt)
 	$(call expect,pass,latency_good,python3 tests/targets/latency.py $(targets_cases)/latency_good.log)
 	$(call expect,fail,latency_soft_symbol_late,python3 tests/targets/latency.py $(targets_cases)/latency_soft_symbol_late.log)
 	$(call expect,fail,latency_extrinsic_held,python3 tests/targets/latency.py $(targets_cases)/latency_extrinsic_held.log)
