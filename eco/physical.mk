@@ -51,11 +51,11 @@ $(eco_partition_dir)/6_eco_vt.odb: $(eco_partition_dir)/6_eco_vt.stamp
 
 # final database, DEF, netlist, SPEF and extracted timing
 $(eco_partition_dir)/6_final.stamp: $(eco_partition_dir)/6_eco_vt.odb FORCE
-	$(call stamp,,$< eco/partition_finish.tcl $(openroad_stages) $(partition_sdc))
+	$(call stamp,,$< flow/partition/finish.tcl $(openroad_stages) $(partition_sdc))
 
 $(eco_partition_dir)/6_final.odb: $(eco_partition_dir)/6_final.stamp
-	$(call run,$(eco_partition_dir)/6_final.log,env RESULTS=$(eco_partition_dir) SDC_FILES="$(partition_sdc)" \
-		$(OPENROAD_ECO) eco/partition_finish.tcl)
+	$(call run,$(eco_partition_dir)/6_final.log,env RESULTS=$(eco_partition_dir) FINISH_INPUT=6_eco_vt.odb \
+		SDC_FILES="$(partition_sdc)" $(OPENROAD_ECO) flow/partition/finish.tcl)
 
 $(eco_partition_dir)/6_final.gds: $(eco_partition_dir)/6_final.odb flow/scripts/stream.py
 	$(call run,$(eco_partition_dir)/6_final_gds.log,$(KLAYOUT) -zz -r flow/scripts/stream.py -rd design=pic_partition \
@@ -65,13 +65,13 @@ $(eco_partition_dir)/6_final.gds: $(eco_partition_dir)/6_final.odb flow/scripts/
 
 # views, one corner a session
 $(eco_partition_dir)/views/views.stamp: $(eco_partition_dir)/6_final.odb FORCE
-	$(call stamp,,$< eco/partition_views.tcl flow/scripts/corners.tcl flow/scripts/dont_use.tcl \
+	$(call stamp,,$< flow/partition/views.tcl flow/scripts/corners.tcl flow/scripts/dont_use.tcl \
 		flow/scripts/constraints.tcl constraints/pic_partition.func.sdc)
 
 $(eco_partition_dir)/views/pic_partition_%.lib: $(eco_partition_dir)/views/views.stamp
 	$(call run,$(eco_partition_dir)/views/pic_partition_$*.log,env RESULTS=$(eco_partition_dir) \
 		CORNER=$(shell echo $* | tr a-z A-Z) SDC_FILES=constraints/pic_partition.func.sdc \
-		$(OPENROAD_ECO) eco/partition_views.tcl)
+		$(OPENROAD_ECO) flow/partition/views.tcl)
 
 $(eco_partition_dir)/views/pic_partition.lef: $(eco_partition_dir)/views/pic_partition_ss.lib
 

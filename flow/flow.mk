@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 OPENROAD ?= openroad -exit -no_init -threads 4
-OPENROAD_BACKEND ?= openroad -exit -no_init -threads 8
+OPENROAD_BACKEND ?= openroad -exit -no_init -threads 12
 KLAYOUT ?= klayout
 YOSYS ?= yosys
 PYTHON_EXE ?= python3
@@ -151,7 +151,7 @@ $(partition_dir)/6_final.stamp: $(partition_dir)/6_eco.odb FORCE
 	$(call stamp,,$< flow/partition/finish.tcl $(openroad_stages) $(partition_sdc))
 
 $(partition_dir)/6_final.odb: $(partition_dir)/6_final.stamp
-	$(call run,$(partition_dir)/6_final.log,env RESULTS=$(partition_dir) SDC_FILES="$(partition_sdc)" \
+	$(call run,$(partition_dir)/6_final.log,env RESULTS=$(partition_dir) FINISH_INPUT=6_eco.odb SDC_FILES="$(partition_sdc)" \
 		$(OPENROAD_BACKEND) flow/partition/finish.tcl)
 
 # The GDS takes the cells' layouts from the platform, and the SRAMs stay empty as black boxes.

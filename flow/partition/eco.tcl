@@ -115,6 +115,14 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 60 "[llength $moves] input buffers lie more than 40 um from their pins"
 
+# Placement puts the port registers and their buffers at the pins, so a clean build normally has
+# nothing to move here, and the stage then passes the routed database on unchanged.
+if {![llength $moves]} {
+    utl::info FLW 69 "no input buffer to move: the routed database passes on unchanged"
+    write_db $results/6_eco.odb
+    exit
+}
+
 remove_fillers
 global_route
 

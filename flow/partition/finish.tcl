@@ -1,11 +1,12 @@
-# pic_partition final database, DEF and netlist, then extracted timing at SS and FF
+# pic_partition final database, DEF and netlist, then extracted timing at SS and FF, from the
+# database that FINISH_INPUT names in the results folder: 6_eco.odb for the frozen design, and
+# 6_eco_vt.odb for the ECO design. The session's thread count comes from its command line.
 set results $::env(RESULTS)
-set_thread_count 8
 set corners {SS FF}
 source flow/scripts/corners.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/stages.tcl
-read_db $results/6_eco.odb
+read_db $results/$::env(FINISH_INPUT)
 set ::clock_tree_built 1
 read_stage_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]

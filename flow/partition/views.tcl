@@ -1,7 +1,7 @@
-# pic_partition timing view at one corner, and at SS the abstract, from the final database
+# pic_partition timing view at one corner, and at SS the abstract, from the final database of the
+# frozen or the ECO design. The session's thread count comes from its command line.
 set results $::env(RESULTS)
 set corner $::env(CORNER)
-set_thread_count 8
 
 # One corner a session: with several loaded, every view would take the slow clock-to-output.
 set corners [list $corner]

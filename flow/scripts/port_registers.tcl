@@ -7,8 +7,10 @@
 # the port's input buffer then drove the whole distance alone and broke the slew limit.
 #
 # place_port_registers moves every port register that lies more than a given distance from its
-# pin to the pin, inset into the core, after global placement and before repair and legalization.
-# The legalizer then finds each a free site nearby, and repair buffers the fan-out side instead.
+# pin to the pin, inset into the core, after global placement and before repair and legalization,
+# and with it the port buffer between them. Moved alone, the registers left their buffers where
+# the placer had drawn them, up to 94 um away, so that the pin's wire ran out to the buffer and back
+# (run r14). The legalizer then finds each a free site nearby, and repair buffers the fan-out side.
 
 namespace eval port_registers {
     proc is_flop {inst} {
@@ -20,7 +22,7 @@ namespace eval port_registers {
         return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
     }
 
-    # Flops whose D pin the port's net reaches, through at most one buffer.
+    # Flops whose D pin the port's net reaches, through at most one buffer, and that buffer.
     proc input_registers {net} {
         set found {}
         foreach iterm [$net getITerms] {
@@ -31,17 +33,21 @@ namespace eval port_registers {
             } elseif {[is_buffer $inst]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out eq "NULL"} continue
+                set behind {}
                 foreach load [$out getITerms] {
                     if {[$load isInputSignal] && [is_flop [$load getInst]] && [[$load getMTerm] getName] eq "D"} {
-                        lappend found [$load getInst]
+                        lappend behind [$load getInst]
                     }
+                }
+                if {[llength $behind]} {
+                    lappend found {*}$behind $inst
                 }
             }
         }
         return $found
     }
 
-    # The flop that drives the port's net, through at most one buffer.
+    # The flop that drives the port's net, through at most one buffer, and that buffer.
     proc output_registers {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
@@ -54,7 +60,7 @@ namespace eval port_registers {
                 if {$in eq "NULL"} continue
                 foreach driver [$in getITerms] {
                     if {[$driver isOutputSignal] && [is_flop [$driver getInst]]} {
-                        return [list [$driver getInst]]
+                        return [list [$driver getInst] $inst]
                     }
                 }
             }
@@ -63,8 +69,9 @@ namespace eval port_registers {
     }
 }
 
-# Moves the port registers of every signal port outside skip (bus names without their index) that lie more than limit_um from
-# their pin. Returns the number moved; logs the count and the farthest distance before the move.
+# Moves the port registers of every signal port outside skip (bus names without their index), and
+# their port buffers, that lie more than limit_um from their pin. Returns the number of cells moved; logs the count and the
+# farthest distance before the move.
 proc place_port_registers {limit_um inset_um skip} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
@@ -81,15 +88,17 @@ proc place_port_registers {limit_um inset_um skip} {
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
         if {[$bterm getIoType] eq "INPUT"} {
-            set flops [port_registers::input_registers $net]
+            set cells [port_registers::input_registers $net]
         } else {
-            set flops [port_registers::output_registers $net]
+            set cells [port_registers::output_registers $net]
         }
         set box [$bterm getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach inst $flops {
-            incr registers
+        foreach inst $cells {
+            if {[port_registers::is_flop $inst]} {
+                incr registers
+            }
             set master [$inst getMaster]
             set width [$master getWidth]
             set height [$master getHeight]
@@ -109,7 +118,7 @@ proc place_port_registers {limit_um inset_um skip} {
     if {$registers == 0} {
         utl::error FLW 110 "no port registers found behind the signal ports"
     }
-    utl::info FLW 111 [format "%d port registers, %d moved to their pins; the farthest lay %.1f um from its pin: %s" \
+    utl::info FLW 111 [format "%d port registers; %d cells, registers and port buffers, moved to their pins; the farthest lay %.1f um from its pin: %s" \
         $registers $moved $farthest $farthest_name]
     return $moved
 }
