@@ -147,3 +147,13 @@ is at FF. A dash means the stage that gives the figure was not reached.
      - -
      - -
      - -
+   * - r14
+     - a114bba; then the next commit for the partition build
+     - both
+     - release attempt: partition ECO stage failed (DRT-1231, 4 attempts), no top; partition build on 3e5c498: sign-off FAIL on record only
+     - +13.0 (partition, sign-off)
+     - -
+     - +2.2 (partition, sign-off)
+     - -
+     - -
+     - -

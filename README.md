@@ -37,7 +37,7 @@ The ECO design passes sign-off at both levels (SIGNOFF PASS for
 `pic_partition_eco` and `herderite_pic_eco`), and flat timing, the top's
 scan flush and the ECO's own checks pass on it. Release 1.0 is not
 recorded: it needs one `make signoff` from a clean checkout, which no
-session has yet run to the end (see Open).
+session has yet run to the end (runs r13 and r14; see Open).
 
 The partition's figures come from commit 8e64b22, the top's from the scripts
 of commits 96eae95 (up to routing) and b004393 (ECO and final stage). The
@@ -133,35 +133,30 @@ Open:
   those of the scan links from the 1,122 links between clock leaves, and
   most of the rest from the SRAMs' read paths, since the SRAMs are now
   clocked ahead;
-- release 1.0: `make signoff` now builds and signs off both designs as
-  parallel steps (`make -j3 signoff`), but the one run from a clean
-  checkout has not finished. This session's run (a clean clone of commit
-  572611e) stopped in the partition's ECO stage on DRT-1231, since the
-  clean rebuild's placement differed from r08's by 0.2 um of HPWL; the
-  stage now routes the named nets afresh (commit e037231), and the run,
-  resumed there, passed it in two attempts and built the top to GDS. The
-  rebuilt partition then failed its sign-off on one slew: the placer put
-  the port register of `smp_data[10]` about 195 um from its pin, and the
-  moved input buffer's BUFx2 drives that wire alone (453 ps against
-  320 ps; run r13). The flow does not yet hold port registers to their
-  pins. The rebuilt top passed slack at sign-off but failed levels (the
-  partition's verdict) and record (wire length 397,970 um against r11's
-  380,100 um), and flat timing of the rebuild missed hold at FF at the
-  top's input ports (func -12.6 ps on 14 endpoints, shift -3.9 ps on 3).
-  So a clean rebuild is not yet signed off at either level, and
-  `signoff run --release` has not been run;
+- release 1.0: no `make signoff` from a clean checkout has yet run to the
+  end. Run r13 (commits 572611e and e037231) built both levels to GDS,
+  but the rebuild failed sign-off: a port register 195 um from its pin
+  broke the slew limit in the partition, and flat timing missed hold at
+  the top's input ports (-12.6 ps) while the flat step printed PASS.
+  Commit a114bba added guards for both (port registers moved to their
+  pins, 30 ps of extra hold margin at the top's input ports during
+  repair, flat timing failing on any violating endpoint). Run r14, a
+  clean clone of a114bba, then failed in the partition's ECO stage: the
+  port buffers had stayed where the placer drew them, up to 94 um from
+  the registers now at the pins, and the stage that moves them stopped
+  on DRT-1231 in all four of its route attempts, so no top was built.
+  Commit 3e5c498 moves the buffers with their registers and lets the
+  stage pass the routed database on. The partition build on commit 3e5c498 (working checkout, run r14) moved 194 cells to the pins, its ECO stage passed the routed database on (no buffer over 40 um), and its whole sign-off run passed 28 checks, setup +13.0 ps at SS and hold +2.2 ps at FF, and failed only record (wire length 253,023 um against r08's recorded 244,170 um, a 3.6% change that the moved port registers cause; not re-recorded, since no release run has passed). The top
+  guard (input hold margin) has not yet run in a top build. So a clean
+  rebuild is not signed off at either level, and `signoff run --release`
+  has not been run;
 - the ECO's six factor registers per partition are not on a scan chain;
-- the ECO's finish and views scripts (`eco/partition_finish.tcl`,
-  `eco/partition_views.tcl`) repeat the partition's, differing only in the
-  input database and thread count;
 - in shift mode, flat timing constrains only four or five endpoints per
   partition and direction across the levels: the paths launched by the
   lockup latches come out unconstrained at SS, and one lane register of
   chain 7 in `u_part0` has no shift path at all. The cause is not found;
-- flat timing counts violating endpoints but does not fail on them, so
-  the `make signoff` summary printed PASS for the clean rebuild's flat
-  hold misses (run r13), and no check proves that no path runs straight
-  from one partition into another;
+- no check proves that no path runs straight from one partition into
+  another;
 - no synthesis at LANES = 3, so review finding R4 rests on an estimate
   (specification, section Size);
 - surviving mutants, for which no legal stimulus was found (table
