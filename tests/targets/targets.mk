@@ -4,6 +4,7 @@
 CHECKS_DIR ?= build/checks
 export CHECKS_DIR
 TARGETS_OPENROAD := openroad -exit -no_init -threads 4
+TARGETS_STA := sta -no_init -no_splash -exit
 targets_lef := $(FLOW_HOME)/platforms/asap7/lef
 
 # The checks read these files, so that they can be pointed at any build.
@@ -12,6 +13,7 @@ TARGETS_PARTITION_PLACED ?= $(partition_dir)/4_place.odb
 TARGETS_SCAN_CHAINS ?= $(partition_dir)/reports/4_scan_chains.txt
 TARGETS_TOP_NETLIST ?= $(top_dir)/6_final.v
 TARGETS_TOP_LAYOUT ?= $(top_dir)/6_final.odb
+TARGETS_PARTITION_VIEW ?= $(partition_dir)/views/pic_partition_ss.lib
 TARGETS_PARTITION_REPORT ?= build/signoff/pic_partition/report.json
 TARGETS_TOP_REPORT ?= build/signoff/herderite_pic/report.json
 
@@ -38,6 +40,9 @@ targets-check:
 	    $(TARGETS_OPENROAD) tests/targets/utilization.tcl || status=1; \
 	tests/targets/run_check.sh targets-channels env ODB=$(TARGETS_TOP_LAYOUT) \
 	    $(TARGETS_OPENROAD) tests/targets/channels.tcl || status=1; \
+	tests/targets/run_check.sh targets-partition-paths env NETLIST=$(TARGETS_TOP_NETLIST) DESIGN=herderite_pic \
+	    PARTITION_LIB=$(TARGETS_PARTITION_VIEW) PARTITION_CELL=pic_partition PARTITION_COUNT=4 \
+	    $(TARGETS_STA) tests/targets/partition_paths.tcl || status=1; \
 	tests/targets/run_check.sh targets-latency tests/targets/latency.sh $(CHECKS_DIR)/latency || status=1; \
 	tests/targets/run_check.sh scan-partition tests/scan/run.sh $(TARGETS_PARTITION_NETLIST) \
 	    $(TARGETS_SCAN_CHAINS) $(CHECKS_DIR)/scan_partition || status=1; \
@@ -88,6 +93,10 @@ targets_cases := tests/cases/targets
 targets_fixture_lefs := $(targets_lef)/asap7_tech_1x_201209.lef $(targets_lef)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(targets_cases)/fixture.lef
 
+# $(call partition_paths_case,NETLIST,INSTANCES): the partition path check on an own case
+partition_paths_case = env NETLIST=$(targets_cases)/$(1) DESIGN=fixture_top PARTITION_LIB=$(targets_cases)/partition_fixture.lib \
+	PARTITION_CELL=fixture_part PARTITION_COUNT=$(2) $(TARGETS_STA) tests/targets/partition_paths.tcl
+
 targets-test:
 	@mkdir -p $(CHECKS_DIR)/test
 	$(call expect,pass,slvt_good,python3 tests/targets/slvt.py fixture $(targets_cases)/slvt_good.v --macro 'fakeram_.*')
@@ -109,6 +118,10 @@ targets-test:
 	$(call expect,fail,flat_missing_session,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_missing_session.txt)
 	$(call expect,fail,flat_unparsed,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_unparsed.txt)
 	$(call expect,fail,flat_missing,python3 tests/targets/flat_verdict.py $(targets_cases)/absent.txt)
+	$(call expect,pass,partition_paths_good,$(call partition_paths_case,partition_paths_good.v,2))
+	$(call expect,fail,partition_paths_straight,$(call partition_paths_case,partition_paths_straight.v,2))
+	$(call expect,fail,partition_paths_count,$(call partition_paths_case,partition_paths_good.v,4))
+	$(call expect,fail,partition_paths_missing,$(call partition_paths_case,absent.v,2))
 	$(call expect,pass,latency_good,python3 tests/targets/latency.py $(targets_cases)/latency_good.log)
 	$(call expect,fail,latency_soft_symbol_late,python3 tests/targets/latency.py $(targets_cases)/latency_soft_symbol_late.log)
 	$(call expect,fail,latency_extrinsic_held,python3 tests/targets/latency.py $(targets_cases)/latency_extrinsic_held.log)
