@@ -159,8 +159,11 @@ Open:
   another;
 - no synthesis at LANES = 3, so review finding R4 rests on an estimate
   (specification, section Size);
-- surviving mutants, for which no legal stimulus was found (table
-  below); the bench was not extended for them;
+- surviving mutants, seven in the partition and two at the top (table
+  below): none of them changes a port of the top under legal stimulus,
+  so the sign-off's mutant runs can't catch them; mutant 101 fails an RTL
+  assertion in the bench as `make test` builds it, which those runs leave
+  out;
 - repeated flow code: the fill list, the stage preambles and the tree
   procedures are still copied between the levels' scripts, because the
   partition's scripts are those of its signed-off database;
@@ -174,18 +177,28 @@ stall and overlap seeds (27 runs a mutant), and the three reset-related
 ones also against the reset case with the reset moved to 55 points of a
 running iteration (cycles 4,758 to 5,263, every block phase and both
 banks). All still pass. Mutant 1 of the partition fails at every one of
-those 55 points, so the sweep can catch a fault. The argument for each:
+those 55 points, so the sweep can catch a fault.
+
+The partition's seven, each applied by hand to a copy of the RTL, were
+also run on all 12 runs with the bench built as `make test` builds it,
+with the RTL's assertions on, and only mutant 101 fails there. The
+sign-off's mutant runs can't use a check of that kind. They simulate the
+partition as a flattened netlist whose internal nets have no names,
+without the RTL's assertions, and the testbench may not look inside the
+design (a bench probe of the sequencer's token bits does not build
+against that netlist). A mutant is therefore caught there only when it
+changes a port of the top. The argument for each:
 
 | level | mutant | change | why no legal stimulus shows it |
 |---|---|---|---|
 | top | 15 | `block_last` of context slot 0 stuck at 1 | slots are used in turn from slot 0 after reset and every iteration sends exactly 48 blocks, so block 47 always takes slot 3, and the flag is read only at block 47 |
 | top | 96 | regeneration-sum clock gate held open outside reset | the gate clocks only the adder tree and the slot accumulator, which restarts from zero in cycle 0 of every slot and is sampled only at `slot_end`, while the lanes are open |
-| partition | 8 | the same gate without its reset term | neither gated register has a reset |
-| partition | 10 | `sample_count[7]` stuck at 1 | the top sends a partition exactly words 384p to 384p + 383 of a symbol, the first one marked, and nothing until the next marker restarts the count |
-| partition | 12 | bit 5 of the chip index held constant | the index goes out of range; Verilator drops its top bit and returns the original chips, so no input makes the judged runs differ |
-| partition | 26, 103 | code table 1 read every cycle, or while the stale frame bit is 1 | each lane token still gets the word read with its own address three cycles earlier, and no table write meets an iteration |
-| partition | 95 | bit 3 of the idle despread count toggles | the held count is used only while `despread_valid` is low, and `despread_start` reloads zero before the next valid cycle |
-| partition | 101 | `d1_valid` resets to 1, one phantom token | the token's weight read, residual load and ring turn are all overwritten before use: reset frees every position, and the first slot of each block reloads every ring entry and the residual registers |
+| partition | 8 | the reset term of the same gate inverted, so it is open outside reset and follows its enable in reset | as top 96 outside reset. In reset nothing changes, because neither gated register has a reset |
+| partition | 10 | `sample_count[7]` stuck at 1, so the partition never stops taking unmarked words after its 384th | the top sends a partition exactly words 384p to 384p + 383 of a symbol, the first one marked, and nothing more until the next marker restarts the count. The top drops words after word 1535 itself (run markers sends 16), and the interface specification gives a partition only its 384 |
+| partition | 12 | bit 5 of the chip index inverted, which makes the index -32 to -4 | Verilator, the sign-off's simulator, takes the index modulo the 32-bit width and returns the original chips at every index, so no input makes a run differ (tried on that select alone, where Icarus gives x) |
+| partition | 26, 103 | code table 1 read every cycle, or while the stale frame bit is 1 | the frame-1 code register then loads in every cycle the word read three cycles earlier for the token now at the chip select, which is the word that the design loads once per slot pair. No table write meets an iteration, because a TABLE packet waits while one is in flight |
+| partition | 95 | bit 3 of the despread count toggles while the counter idles | the idle count reaches only the slot and weight-address fields of the despreading tokens, which are used only with a valid token, and `despread_start` loads zero before the next valid cycle |
+| partition | 101 | `d1_valid` resets to 1, one phantom despread token after every reset | the token's weight read, residual load and ring turn are all overwritten before use. Reset frees every position, so no block starts within 1,536 sample words, and slot 0 of every block reloads every ring entry and the lanes' residual registers. With the RTL's assertions on, the token fails the residual assertion (a slot's residual is registered before its first despread product) in all four partitions on runs reset_coef, reset_smp, reset_llr and recovery, while every extrinsic word still matches the model |
 
 The ECO design's sign-off runs (r12) draw their mutants from the patched
 RTL. In the partition the same seven survive (numbered 8, 10, 12, 26, 96,
