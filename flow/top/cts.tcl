@@ -239,7 +239,6 @@ utl::info FLW 34 [format "partition pins clocked at %.1f ps through %d delay sta
 # Port budgets now count from the registers' mean arrival, so the SDC is read again with the tree.
 set ::clock_tree_built 1
 read_stage_constraints $::env(SDC_FILES)
-add_input_hold_margin 30
 estimate_parasitics -placement
 report_corner_slack
 foreach corner $corners {

@@ -59,7 +59,6 @@ proc read_timing {spef} {
     set ::clock_tree_built 1
     read_stage_constraints $::env(SDC_FILES)
     set_propagated_clock [all_clocks]
-    add_input_hold_margin 30
     foreach corner $::corners {
         read_spef -corner $corner $spef
     }

@@ -6,6 +6,7 @@ STA ?= sta -no_init -no_splash -exit -threads 4
 FLAT_TOP_DIR ?= $(top_dir)
 FLAT_PARTITION_DIR ?= $(partition_dir)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_DIR)/6_final.v
+FLAT_TOP_ODB ?= $(FLAT_TOP_DIR)/6_final.odb
 FLAT_TOP_SPEF ?= $(FLAT_TOP_DIR)/6_final.spef
 FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_DIR)/6_final.v
 FLAT_PARTITION_SPEF ?= $(FLAT_PARTITION_DIR)/6_final.spef
@@ -22,7 +23,7 @@ PARTITION_CHAINS ?= $(FLAT_PARTITION_DIR)/reports/4_scan_chains.txt
 TOP_SCAN_OUT ?= build/flat/$(notdir $(FLAT_TOP_DIR))/scan_check
 
 .PHONY: flat-timing top-scan-check
-.PRECIOUS: $(FLAT_OUT)/%/flat.stamp
+.PRECIOUS: $(FLAT_OUT)/%/flat.stamp $(FLAT_OUT)/%.reference.stamp $(FLAT_OUT)/%.sdc
 
 # One session for each mode and corner, with setup at SS and hold at FF. Each session reports
 # what it finds; the target fails when any session has a violating endpoint.
@@ -71,16 +72,29 @@ $(FLAT_OUT)/func.FF/summary.txt: | $(FLAT_OUT)/func.SS/summary.txt
 $(FLAT_OUT)/shift.SS/summary.txt: | $(FLAT_OUT)/func.FF/summary.txt
 $(FLAT_OUT)/shift.FF/summary.txt: | $(FLAT_OUT)/shift.SS/summary.txt
 
+# Each mode's SDC with the port reference that the top's own registers give, written on the top's
+# final database with the views that the top was built on.
+$(FLAT_OUT)/%.reference.stamp: FORCE
+	$(call stamp,,$(FLAT_TOP_ODB) $(FLAT_TOP_SPEF) $(top_corner_views) constraints/herderite_pic.$*.sdc \
+		flow/top/port_reference.tcl flow/scripts/corners.tcl flow/scripts/constraints.tcl)
+
+$(FLAT_OUT)/%.sdc: $(FLAT_OUT)/%.reference.stamp
+	$(call run,$(FLAT_OUT)/$*.reference.log,env ODB=$(FLAT_TOP_ODB) SPEF=$(FLAT_TOP_SPEF) \
+		SDC_FILES=constraints/herderite_pic.$*.sdc PARTITION_LIB=$(PARTITION_LIB) \
+		PARTITION_FAST_LIB=$(PARTITION_FAST_LIB) OUT=$@ $(OPENROAD) flow/top/port_reference.tcl)
+
+$(foreach session,$(flat_sessions),$(eval $(FLAT_OUT)/$(session)/flat.stamp: $(FLAT_OUT)/$(word 1,$(subst ., ,$(session))).sdc))
+
 $(FLAT_OUT)/%/flat.stamp: FORCE
 	$(call stamp,$(FLAT_CLOCKS) $(FLAT_LABEL) $(FLAT_UNANNOTATED_LIMIT) $(FLAT_TOP_SPEF) $(FLAT_CONTEXTS),$(flat_inputs) \
-		flow/top/flat_timing.tcl constraints/herderite_pic.$(word 1,$(subst ., ,$*)).sdc)
+		flow/top/flat_timing.tcl $(FLAT_OUT)/$(word 1,$(subst ., ,$*)).sdc)
 
 $(FLAT_OUT)/%/summary.txt: $(FLAT_OUT)/%/flat.stamp
 	$(call run,$(FLAT_OUT)/$*/flat_timing.log,env FLAT_MODE=$(word 1,$(subst ., ,$*)) \
 		FLAT_CORNER=$(word 2,$(subst ., ,$*)) FLAT_OUT=$(@D) FLAT_LABEL="$(FLAT_LABEL)" \
 		FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 		FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
-		FLAT_SDC=constraints/herderite_pic.$(word 1,$(subst ., ,$*)).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+		FLAT_SDC=$(FLAT_OUT)/$(word 1,$(subst ., ,$*)).sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
 		FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_CONTEXTS="$(FLAT_CONTEXTS)" $(STA) flow/top/flat_timing.tcl)
 
 # Scan shift through every chain of the top's final netlist, with the partition netlist in its

@@ -180,9 +180,16 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# The SDC comes with its port reference resolved on the top's database.
 set reference "none"
-if {[array size ::clock_arrival::chosen]} {
-    set reference [lindex [split [lindex [array names ::clock_arrival::chosen] 0] ,] 1]
+foreach file $sdc_files {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> reference
+}
+if {$reference eq "none" || [string match u_part* $reference]} {
+    fail "the SDC gives no port reference among the top's registers: $reference"
 }
 
 # Reports the worst paths of a group to a file, and returns {slack startpoint endpoint} for each

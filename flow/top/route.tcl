@@ -12,7 +12,6 @@ set ::clock_tree_built 1
 read_stage_constraints $::env(SDC_FILES)
 
 set_propagated_clock [all_clocks]
-add_input_hold_margin 30
 source $platform/setRC.tcl
 
 # M8 and M9 carry only the supply mesh. M1 serves only pin access.
