@@ -304,6 +304,17 @@ ps and the number of violating endpoints. The run writes the same table to
 ``contexts.txt`` in its output folder, and it fails when any entry cannot be
 produced.
 
+Flat timing reads each mode's SDC as the top's final database resolves it
+(``flow/top/port_reference.tcl``), so that the ports count from the same
+reference register as in the top's sign-off and timing views, one of the
+top's own registers. Resolved in the flat session, the reference would be
+taken among the partitions' registers as well, which are four fifths of all
+and ran up to 28 ps earlier at FF in run r13. The top's input ports then
+showed hold misses of up to 12.6 ps that no view of the top shows. Repairing
+the top against that earlier reference (30 ps of extra input hold margin,
+tried in run r15) put about a thousand hold buffers into the west channel
+mouth and broke global routing there.
+
 The figures are from run r11, produced by ``make flat-timing`` on the r11
 final netlists and SPEF of both levels (the partition's of run r08).
 

@@ -253,7 +253,11 @@ estimate_parasitics -placement
 # Setup, then hold with the partition's margin of 15 ps for the routes. The tree spreads the
 # registers over 90 ps at SS, and each LLR buffer input needs 50 ps of hold, so hold repair takes
 # more buffers than its default limit of a fifth of the instances.
+# The west inputs took about six BUFx2 each between pin and port register, over a thousand in the
+# channel mouth, whose horizontal tracks then overflowed and sent global routes round it. The
+# delay cells do the same with one or two.
 repair_timing -setup -skip_last_gasp -setup_margin 10
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 60
 
 detailed_placement
