@@ -23,17 +23,6 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 
-# The west channel mouth between u_part0 and u_part2 holds the sample and coefficient pins, their
-# port registers and hold cells, and overflowed at the adjustments above.
-set block [ord::get_db_block]
-set mouth_south [expr {[[[$block findInst u_part2] getBBox] yMax] / 1000.0 - 2.0}]
-set mouth_north [expr {[[[$block findInst u_part0] getBBox] yMin] / 1000.0 + 2.0}]
-set mouth [list 0 $mouth_south 40 $mouth_north]
-set_global_routing_region_adjustment $mouth -layer M2 -adjustment 0.25
-set_global_routing_region_adjustment $mouth -layer M3 -adjustment 0.15
-foreach layer {M4 M5 M6 M7} {
-    set_global_routing_region_adjustment $mouth -layer $layer -adjustment 0.05
-}
 
 # Global route stops with an error where it overflows.
 set reports $results/reports
