@@ -26,7 +26,8 @@ signoff: $(addprefix step-,$(signoff_steps) $(eco_signoff_steps))
 
 SIGNOFF_JOBS ?= 8
 
-# Options for the sign-off runs of make signoff, such as --record --release for a release run. The
+# Options for the sign-off runs of make signoff. The command takes --record and --release only in
+# runs of their own, so a release is make signoff with --record and then again with --release. The
 # runs take turns, so that each one that records reads and writes runs/signoff.csv alone.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN = flock build/.signoff.lock signoff run

@@ -157,3 +157,13 @@ is at FF. A dash means the stage that gives the figure was not reached.
      - -
      - -
      - -
+   * - r15
+     - 3d0b84e (partition), 7e7c42a to 558f59c (top)
+     - both
+     - release build: partition SIGNOFF PASS recorded and released (28 checks); top CTS rebuilt with HB hold cells after the west mouth overflowed global routing
+     - +10.8 (partition, sign-off)
+     - 0
+     - +2.7 (partition, sign-off)
+     - 17 (top, with the region adjustment)
+     - 0 (partition)
+     - 8,534.7 um2 partition cells

@@ -20,30 +20,29 @@ and the decoder ports on the east edge. The routed partition is in
 ## Status
 
 The RTL is frozen (commit f766cf5), with the partition and die outlines
-(see the specification, section RTL freeze). Both levels reach GDS under
-make and have had a whole `signoff run`. The partition is signed off:
-SIGNOFF PASS in run r08, and again on the same database in run r11, whose
-partition GDS was streamed anew. The top is signed off too: SIGNOFF PASS in
-run r11 (29 checks passed), after its tree was rebuilt from the leaves and
-an ECO stage on the routed database mended the last two setup endpoints.
-Flat timing, both scan flushes and every own target check pass on that
-build.
+(see the specification, section RTL freeze).
 
-The late change, partial cancellation, is built as a physical ECO on the
-signed-off partition's routed database (run r12, commit 02ad657 and the
-scripts of this commit's `eco/`). It added 365 cells to the partition and
-moved, resized or removed none of the frozen ones. The top is unchanged.
-The ECO design passes sign-off at both levels (SIGNOFF PASS for
-`pic_partition_eco` and `herderite_pic_eco`), and flat timing, the top's
-scan flush and the ECO's own checks pass on it. Release 1.0 is not
-recorded: it needs one `make signoff` from a clean checkout, which no
-session has yet run to the end (runs r13 and r14; see Open).
+Release 1.0 is not recorded. The release build of run r15 started from a
+clean checkout of commit 3d0b84e and rebuilt the partition from the RTL.
+That partition is signed off and released: SIGNOFF PASS with `--record`
+(27 checks) and then with `--release` (28 checks, record included), setup
++10.8 ps at SS and hold +2.7 ps at FF, figures in `runs/signoff.csv`. The
+top of that build is not signed off. Its global routing overflowed in the
+west channel mouth, where each sample and coefficient input carried about
+six hold buffers, and the fixes of commits 7e7c42a to 558f59c (the input
+hold margin taken out, HB delay cells for hold repair) were still being
+tried when this session ended (run r15). So the rebuilt top, its flat
+timing, the top's scan flush and the ECO design have no sign-off run on
+this build, and `make signoff` has not run to the end as one command.
 
-The partition's figures come from commit 8e64b22, the top's from the scripts
-of commits 96eae95 (up to routing) and b004393 (ECO and final stage). The
-figures come from builds under make in folders of their own, each
-named in its run record; they are not yet from one `make signoff` on a
-clean checkout, which no session has run to the end.
+The top was signed off before, in run r11 (SIGNOFF PASS, 29 checks, on the
+partition of run r08), with flat timing, both scan flushes and every own
+check passing. The late change, partial cancellation, was built as a
+physical ECO on that partition's routed database and signed off at both
+levels in run r12 (`pic_partition_eco`, `herderite_pic_eco`). Those builds
+came from earlier scripts (commits 8e64b22, 96eae95, b004393 and 02ad657),
+so their figures in the table below describe those builds, not a build of
+this commit.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -53,8 +52,8 @@ clean checkout, which no session has run to the end.
 | mutants caught | 85%, 70% in control | partition 86.7% and 85%, top 96.7% and 95% | sign-off r11 |
 | LLR read to soft symbol in every partition | at most 6 cycles | 6 | `make targets-check`, all 12 bench runs |
 | partial sum to extrinsic LLR | at most 7 cycles | 7 | `make targets-check`, all 12 bench runs |
-| setup at SS, 814 ps with OCV and uncertainty | 0 ps | partition +23.0 ps; top 0.0 ps (a lockup latch that borrows time; every flop-to-flop path meets) | sign-off r08, r11 |
-| hold at FF | 0 ps | partition +5.0 ps; top +8.3 ps | sign-off r08, r11 |
+| setup at SS, 814 ps with OCV and uncertainty | 0 ps | partition +10.8 ps (r15, clean rebuild; +23.0 ps in r08); top 0.0 ps (a lockup latch that borrows time; every flop-to-flop path meets) | sign-off r15 (release run), r11 |
+| hold at FF | 0 ps | partition +2.7 ps (r15; +5.0 ps in r08); top +8.3 ps | sign-off r15 (release run), r11 |
 | port-register skew | sign-off limit (40.7 ps) | partition passes; top 39.4 ps at SS, 32.5 ps at TT, 28.3 ps at FF, all 233 within | r08, r11 |
 | SLVT share | at most 25% of cells | partition 8.12%, top 5.09% | `make targets-check` on r08, r11 |
 | partition standard-cell utilization | 52% | 52.0% at placement | `make targets-check` on r08 |
@@ -63,17 +62,19 @@ clean checkout, which no session has run to the end.
 | scan shift through every chain | all chains | partition 8 of 8; top 8 of 8 (48,395 flops and 32 lockup latches) | `make partition-scan-check`, `make top-scan-check` |
 | control outputs known after reset (four-state) | none unknown | passes | `make four-state` |
 | flat timing across both levels | setup and hold met | func setup 0.0 ps (no violation) and hold +2.0 ps; shift hold +10.0 ps; every placed context met | `make flat-timing` on r11 |
+| paths straight from one partition into another | none (every partition port registered at the top) | none, 640 partition input pins traced | `make targets-check` step `targets-partition-paths`; run by hand on the r15 top's CTS netlist |
 | hold buffers at the top | none planned | 4,994 (r11), against 10,191 in r10 | `make top-hold-report` on r10, r11 |
 | standard cells at synthesis | planned 43,097 a partition and 23,798 at the top (specification, section Size; the statement of work estimated 24,000 and 14,000) | 43,097 and 23,798 | r08, r10 |
 
 ## Sign-off
 
 `signoff run` is the project's sign-off; only SIGNOFF PASS signs a level
-off. The last whole runs:
+off. The last whole runs (the top rows are from the builds of runs r11 and
+r12, on earlier scripts; the rebuilt top of run r15 had none):
 
 | level | run | verdict | failed checks |
 |---|---|---|---|
-| `pic_partition` | r11, `build/pic_partition` (the database of r08) | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
+| `pic_partition` | r15, clean rebuild of commit 3d0b84e, `--record` then `--release` | SIGNOFF PASS, 27 and 28 checks passed (the release run with record), figures in `runs/signoff.csv` | none |
 | `herderite_pic` | r11, `build/top_r15` on the partition of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
 | `pic_partition_eco` | r12, `build/pic_partition_eco` on the database of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
 | `herderite_pic_eco` | r12, the top of r11 with the ECO partition | SIGNOFF PASS, 30 checks passed, figures in `runs/signoff.csv` | none |
@@ -112,7 +113,8 @@ hold buffers cut from 10,191 to 4,994 (run r11); flat timing across both
 levels, with each partition's boundary timed on its own in all four
 placed contexts; the project's own checks for the targets that the
 sign-off command does not measure, each shown to fail on a bad input
-(`make targets-test`); the late change as an ECO patch with its model,
+(`make targets-test`), among them a check that no path runs straight from
+one partition into another; the late change as an ECO patch with its model,
 cases and bench runs (`make eco-bench`, 17 of 17), built as a physical ECO
 on the partition's routed database and signed off at both levels with flat
 timing and the scan flush (run r12); the hand-off views of both designs
@@ -121,42 +123,42 @@ timing and the scan flush (run r12); the hand-off views of both designs
 
 Open:
 
-- one `make signoff` from a clean checkout, which rebuilds both levels
-  from the RTL, has not been run to the end in any session: the figures
-  above come from builds under make in folders of their own, named in the
-  run records;
-- the port-register skew at SS has 1.3 ps to spare (39.4 ps against
-  40.7 ps, the output queue's read pointers), not the 30 ps aimed at
-  (run r11);
-- 4,994 hold buffers remain at the top (run r11): those of the port
-  registers follow from the port budgets' minimum input delay of 0 ps,
-  those of the scan links from the 1,122 links between clock leaves, and
-  most of the rest from the SRAMs' read paths, since the SRAMs are now
-  clocked ahead;
-- release 1.0: no `make signoff` from a clean checkout has yet run to the
-  end. Run r13 (commits 572611e and e037231) built both levels to GDS,
-  but the rebuild failed sign-off: a port register 195 um from its pin
-  broke the slew limit in the partition, and flat timing missed hold at
-  the top's input ports (-12.6 ps) while the flat step printed PASS.
-  Commit a114bba added guards for both (port registers moved to their
-  pins, 30 ps of extra hold margin at the top's input ports during
-  repair, flat timing failing on any violating endpoint). Run r14, a
-  clean clone of a114bba, then failed in the partition's ECO stage: the
-  port buffers had stayed where the placer drew them, up to 94 um from
-  the registers now at the pins, and the stage that moves them stopped
-  on DRT-1231 in all four of its route attempts, so no top was built.
-  Commit 3e5c498 moves the buffers with their registers and lets the
-  stage pass the routed database on. The partition build on commit 3e5c498 (working checkout, run r14) moved 194 cells to the pins, its ECO stage passed the routed database on (no buffer over 40 um), and its whole sign-off run passed 28 checks, setup +13.0 ps at SS and hold +2.2 ps at FF, and failed only record (wire length 253,023 um against r08's recorded 244,170 um, a 3.6% change that the moved port registers cause; not re-recorded, since no release run has passed). The top
-  guard (input hold margin) has not yet run in a top build. So a clean
-  rebuild is not signed off at either level, and `signoff run --release`
-  has not been run;
+- release 1.0 and one `make signoff` from a clean checkout. Runs r13 and
+  r14 stopped in the partition (a port register 195 um from its pin, then
+  the ECO stage's DRT-1231). Run r15 rebuilt and released the partition,
+  but its `make -j3 signoff` was stopped at the top, the top's stages were
+  run again by `make top-final` on each fix, and the sign-off command took
+  `--record --release` only as separate runs, so `make signoff` now needs
+  `SIGNOFF_ARGS=--record` once and `--release` after it;
+- the rebuilt top (run r15): with the hold repair limited to BUFx2, about
+  a thousand hold buffers filled the west channel mouth and global routing
+  overflowed there. The HB delay cells (commit 0da4cb4) cut them to 334
+  and the first global route of commit 558f59c had no overflow; its
+  outcome is in the run record. No top of the current scripts has had a
+  sign-off run, flat timing or a scan flush;
+- the top's input hold margin of commit a114bba is no longer called, and
+  its procedure `add_input_hold_margin` stays in `flow/scripts/stages.tcl`
+  until the partition is next rebuilt, because that file is hashed into
+  the partition's stages;
+- flat timing now takes the port reference from the top's final database
+  (specification, section Placed contexts); that step has run only on a
+  CTS database, not yet on a final one;
+- the port-register skew at SS had 1.3 ps to spare in run r11 (39.4 ps
+  against 40.7 ps, the output queue's read pointers), not the 30 ps aimed
+  at;
+- hold buffers at the top: 4,994 in run r11; those of the port registers
+  follow from the port budgets' minimum input delay of 0 ps and the port
+  registers' place in the tree's bar, those of the scan links from the
+  1,122 links between clock leaves, and most of the rest from the SRAMs'
+  read paths;
+- the ECO design has no build or sign-off of the current scripts: its
+  layout on the r15 partition was still in its route attempts after
+  DRT-1231 when it was stopped to give the top the cores;
 - the ECO's six factor registers per partition are not on a scan chain;
 - in shift mode, flat timing constrains only four or five endpoints per
   partition and direction across the levels: the paths launched by the
   lockup latches come out unconstrained at SS, and one lane register of
   chain 7 in `u_part0` has no shift path at all. The cause is not found;
-- no check proves that no path runs straight from one partition into
-  another;
 - no synthesis at LANES = 3, so review finding R4 rests on an estimate
   (specification, section Size);
 - surviving mutants, seven in the partition and two at the top (table
