@@ -310,10 +310,15 @@ reference register as in the top's sign-off and timing views, one of the
 top's own registers. Resolved in the flat session, the reference would be
 taken among the partitions' registers as well, which are four fifths of all
 and ran up to 28 ps earlier at FF in run r13. The top's input ports then
-showed hold misses of up to 12.6 ps that no view of the top shows. Repairing
-the top against that earlier reference (30 ps of extra input hold margin,
-tried in run r15) put about a thousand hold buffers into the west channel
-mouth and broke global routing there.
+showed hold misses of up to 12.6 ps that no view of the top shows. The
+30 ps of extra input hold margin that the top's stages once repaired
+against, to cover that earlier reference, is gone since run r15.
+
+The top's hold repair after the tree may use the HB delay cells, which the
+dont-use list bars elsewhere. With BUFx2 alone, each sample and coefficient
+input took about six buffers between pin and port register, about a
+thousand in the west channel mouth, and global routing overflowed there
+(run r15). With the delay cells it took 334 there and 2,072 in all.
 
 The figures are from run r11, produced by ``make flat-timing`` on the r11
 final netlists and SPEF of both levels (the partition's of run r08).
