@@ -20,6 +20,13 @@ still hold. Run r11 brought every port register within the sign-off limit
 of the clock reference (see `Clock`_). Its sign-off result is given in the
 README.
 
+Run r15 rebuilt the partition from a clean checkout and signed it off with
+the same outline, pins and grid. Its timing differs slightly from run r08
+(setup +10.8 ps at SS, hold +2.7 ps at FF), and its port registers now sit
+at the pins. Views for a chip build should come from that build or a later
+one, through ``make handoff``. The rebuilt top of run r15 is described in
+its run record, and its figures replace those below once it is signed off.
+
 Outline
 -------
 
