@@ -63,7 +63,7 @@ this commit.
 | control outputs known after reset (four-state) | none unknown | passes | `make four-state` |
 | flat timing across both levels | setup and hold met | func setup 0.0 ps (no violation) and hold +2.0 ps; shift hold +10.0 ps; every placed context met | `make flat-timing` on r11 |
 | paths straight from one partition into another | none (every partition port registered at the top) | none, 640 partition input pins traced | `make targets-check` step `targets-partition-paths`; run by hand on the r15 top's CTS netlist |
-| hold buffers at the top | none planned | 4,994 (r11), against 10,191 in r10 | `make top-hold-report` on r10, r11 |
+| hold buffers at the top | none planned | 4,994 (r11), against 10,191 in r10; 2,072 after the tree in r15 with the HB delay cells (SRAM inputs 275, port registers 348, scan links 883, others 566), not yet after routing | `make top-hold-report` on r10, r11; its CTS report on r15 |
 | standard cells at synthesis | planned 43,097 a partition and 23,798 at the top (specification, section Size; the statement of work estimated 24,000 and 14,000) | 43,097 and 23,798 | r08, r10 |
 
 ## Sign-off
@@ -146,7 +146,8 @@ Open:
 - the port-register skew at SS had 1.3 ps to spare in run r11 (39.4 ps
   against 40.7 ps, the output queue's read pointers), not the 30 ps aimed
   at;
-- hold buffers at the top: 4,994 in run r11; those of the port registers
+- hold buffers at the top: 4,994 in run r11, and 2,072 after the tree in
+  run r15, where the routed count is not known yet; those of the port registers
   follow from the port budgets' minimum input delay of 0 ps and the port
   registers' place in the tree's bar, those of the scan links from the
   1,122 links between clock leaves, and most of the rest from the SRAMs'
@@ -226,7 +227,11 @@ placement, the floorplan check and `signoff run --early` on both levels.
 `make signoff`, outside CI, rebuilds both levels from the checkout to GDS,
 builds the ECO design on them, and runs the sign-off command, flat timing,
 the scan flushes and the own checks on both designs, then prints a
-summary.
+summary. A release takes two passes on the same build, since the sign-off
+command writes the record and compares with it only in runs of their own:
+`make -j3 signoff SIGNOFF_ARGS=--record`, then
+`make -j3 signoff SIGNOFF_ARGS=--release`, and the recorded
+`runs/signoff.csv` is committed.
 
 | make target | result |
 |---|---|
