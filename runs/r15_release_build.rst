@@ -90,6 +90,31 @@ setup at SS             0.0 ps           0.0 ps           -7.2 ps
 first global route      2 passes         47 passes        (see below)
 ======================  ===============  ===============  ===============
 
+The rebuilt top's route on commit 558f59c
+-----------------------------------------
+
+With the HB delay cells the first global route had no overflow and needed
+no rip-up pass (385,330 um), and the route stage's repairs stayed sane::
+
+    [INFO FLW-0040] SS setup WNS -48.6 TNS -708.3, hold WNS -13.9 TNS -866.4 ps
+    [INFO FLW-0040] FF setup WNS 0.0 TNS 0.0, hold WNS 7.7 TNS 0.0 ps
+    ...
+    [INFO FLW-0040] SS setup WNS -16.7 TNS -19.3, hold WNS 15.1 TNS 0.0 ps
+    [INFO FLW-0040] FF setup WNS 0.0 TNS 0.0, hold WNS 11.6 TNS 0.0 ps
+
+Detailed routing (12 threads) then took 27 minutes for its first pass
+(10,710 violations) and 45 for the second (1,600), and was still converging
+in its third pass when the run had to stop::
+
+    [INFO DRT-0199]   Number of violations = 10710.
+    [INFO DRT-0199]   Number of violations = 1600.
+        Completing 80% with 897 violations.    (third pass, 08:56 UTC)
+
+So the rebuilt top has no routed database, no ECO stage, GDS or sign-off
+run, and flat timing, the top's scan flush and the top's own checks did not
+run on it. The partition's detailed route, by comparison, took 60 minutes
+in all on 8 threads.
+
 Flat timing's port reference
 ----------------------------
 
@@ -123,8 +148,12 @@ Where it stands
 ---------------
 
 The partition of commit 3d0b84e, rebuilt from a clean checkout, is signed
-off and released. The top is not: the last route attempt on commit
-558f59c is recorded in the README, and no top sign-off, flat timing, top
-scan flush or ECO sign-off ran on this build. ``make signoff`` as one
+off and released, and every later commit of this run leaves the partition's
+sources and scripts as they were, so it is the partition of this commit too.
+The top is not signed off: its route on commit 558f59c did not finish, and
+no top sign-off, flat timing, top scan flush or ECO sign-off ran on this
+build. The ECO design's layout on the rebuilt partition met DRT-1231 in its
+first route attempt, went on to the next attempt, and was stopped after 1 h
+40 min at a low priority to give the top's route the cores. ``make signoff`` as one
 command did not run to the end, since it was stopped and the top's stages
 were run again by ``make top-final`` on each fix.

@@ -29,11 +29,14 @@ That partition is signed off and released: SIGNOFF PASS with `--record`
 +10.8 ps at SS and hold +2.7 ps at FF, figures in `runs/signoff.csv`. The
 top of that build is not signed off. Its global routing overflowed in the
 west channel mouth, where each sample and coefficient input carried about
-six hold buffers, and the fixes of commits 7e7c42a to 558f59c (the input
-hold margin taken out, HB delay cells for hold repair) were still being
-tried when this session ended (run r15). So the rebuilt top, its flat
-timing, the top's scan flush and the ECO design have no sign-off run on
-this build, and `make signoff` has not run to the end as one command.
+six hold buffers. With the HB delay cells for hold repair (commit
+0da4cb4) the first global route of commit 558f59c had no overflow and the
+route stage's repairs closed to -16.7 ps of setup at SS before detailed
+routing, which was in its third pass (1,600 violations after the second)
+when run r15 had to stop. So the rebuilt top, its flat timing, the top's
+scan flush and the ECO design have no sign-off run on this build, and
+`make signoff` has not run to the end as one command. The partition's
+sources and scripts are the same from commit 3d0b84e to this one.
 
 The top was signed off before, in run r11 (SIGNOFF PASS, 29 checks, on the
 partition of run r08), with flat timing, both scan flushes and every own
@@ -133,8 +136,9 @@ Open:
 - the rebuilt top (run r15): with the hold repair limited to BUFx2, about
   a thousand hold buffers filled the west channel mouth and global routing
   overflowed there. The HB delay cells (commit 0da4cb4) cut them to 334
-  and the first global route of commit 558f59c had no overflow; its
-  outcome is in the run record. No top of the current scripts has had a
+  and the first global route of commit 558f59c had no overflow, but its
+  detailed routing needed over 40 minutes a pass and had not finished
+  when the run stopped. No top of the current scripts has had a
   sign-off run, flat timing or a scan flush;
 - the top's input hold margin of commit a114bba is no longer called, and
   its procedure `add_input_hold_margin` stays in `flow/scripts/stages.tcl`
