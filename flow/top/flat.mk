@@ -75,7 +75,7 @@ $(FLAT_OUT)/shift.FF/summary.txt: | $(FLAT_OUT)/shift.SS/summary.txt
 # Each mode's SDC with the port reference that the top's own registers give, written on the top's
 # final database with the views that the top was built on.
 $(FLAT_OUT)/%.reference.stamp: FORCE
-	$(call stamp,,$(FLAT_TOP_ODB) $(FLAT_TOP_SPEF) $(top_corner_views) constraints/herderite_pic.$*.sdc \
+	$(call stamp,,$(FLAT_TOP_ODB) $(filter-out none,$(FLAT_TOP_SPEF)) $(top_corner_views) constraints/herderite_pic.$*.sdc \
 		flow/top/port_reference.tcl flow/scripts/corners.tcl flow/scripts/constraints.tcl)
 
 $(FLAT_OUT)/%.sdc: $(FLAT_OUT)/%.reference.stamp

@@ -175,6 +175,53 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
+# OpenSTA passes no rising edge through an ICG cell whose SE is held at 1, so with scan_en held at
+# its port in shift mode every register behind a clock gate would go untimed. The hold moves to the
+# scan flops' select pins, where it picks the shift path, and the clock gates' SE pins stay free,
+# so their clocks pass. Whatever else scan_en drives is then timed both ways, which only adds paths.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {![llength $scan_flops]} {
+    fail "no scan flops in the netlist"
+}
+set select_pins [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+set held_at "its port"
+if {$mode eq "shift"} {
+    set sdc_text ""
+    foreach file $sdc_files {
+        set handle [open $file]
+        append sdc_text [read $handle]
+        close $handle
+    }
+    if {![regexp -line {^\s*set_case_analysis 1 \[get_ports \{?scan_en\}?\]\s*$} $sdc_text]} {
+        fail "the shift SDC does not hold scan_en at 1 on its port"
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $select_pins
+    set held_at "the select pins of [llength $select_pins] scan flops"
+}
+
+# Every register and SRAM input has a timed path, apart from those held constant by a tie cell or
+# by the mode, such as the scan flops' select pins. An untimed one would leave its paths out of
+# every figure below.
+set untimed {}
+set constant 0
+foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin [expr {$delay eq "max" ? "slack_max" : "slack_min"}]]
+    if {[string is double -strict $slack] && abs($slack) < 1e20} {
+        continue
+    }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        incr constant
+        continue
+    }
+    lappend untimed [get_full_name $pin]
+}
+set handle [open $out_dir/untimed.rpt w]
+puts $handle "register and SRAM data pins held constant: $constant"
+puts $handle "register and SRAM data pins without a timed $check path: [llength $untimed]"
+puts $handle [join $untimed \n]
+close $handle
+
 # The top's SDC derates only the LLR buffers' view twice. The partitions' SDCs do the same for
 # their own SRAMs, so we add that here to time them as their level does.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
@@ -358,7 +405,8 @@ set handle [open $out_dir/paths.txt w]
 puts $handle "herderite_pic flat $check timing, mode $mode, corner $corner ($label)"
 puts $handle "top netlist $top_netlist, SPEF $top_spef"
 puts $handle "partition netlist $partition_netlist, SPEF $partition_spef"
-puts $handle "$leaf_count cells, $physical without timing, clocks $::env(FLAT_CLOCKS), port reference $reference\n"
+puts $handle "$leaf_count cells, $physical without timing, clocks $::env(FLAT_CLOCKS), port reference $reference"
+puts $handle "scan_en held at $held_at; register and SRAM data pins: $constant held constant, [llength $untimed] untimed (untimed.rpt)\n"
 puts $handle "worst slack $worst ps, total negative slack $total ps, $violations violating endpoints\n"
 write_table $handle "worst paths" $worst_paths
 write_table $handle "worst paths across a partition boundary" $crossing_paths
@@ -367,8 +415,8 @@ dict for {name paths} $inside {
 }
 close $handle
 
-set line [format "mode=%s corner=%s check=%s wns_ps=%s tns_ps=%s violations=%d crossing_wns_ps=%s" \
-    $mode $corner $check $worst $total $violations [lindex $crossing_paths 0 0 0]]
+set line [format "mode=%s corner=%s check=%s wns_ps=%s tns_ps=%s violations=%d untimed=%d crossing_wns_ps=%s" \
+    $mode $corner $check $worst $total $violations [llength $untimed] [lindex $crossing_paths 0 0 0]]
 dict for {name paths} $inside {
     append line [format " %s_wns_ps=%s" $name [lindex $paths 0 0 0]]
 }

@@ -3,9 +3,9 @@
 
 Usage: flat_verdict.py SUMMARY
 
-Every session of func and shift at SS and FF must be there once, with no violating endpoint and no
-negative worst slack. A line that can't be read, a missing or repeated session, or a missing file
-fails.
+Every session of func and shift at SS and FF must be there once, with no violating endpoint, no
+negative worst slack and no untimed register or SRAM data pin. A line that can't be read, a missing
+or repeated session, or a missing file fails.
 """
 
 import re
@@ -33,9 +33,10 @@ def main():
     for line in lines:
         fields = dict(FIELD.findall(line))
         key = (fields.get("mode"), fields.get("corner"))
-        needed = ("wns_ps", "violations", "check")
+        needed = ("wns_ps", "violations", "untimed", "check")
         if key not in SESSIONS or any(name not in fields for name in needed) \
-                or not NUMBER.match(fields["wns_ps"]) or not fields["violations"].isdigit():
+                or not NUMBER.match(fields["wns_ps"]) or not fields["violations"].isdigit() \
+                or not fields["untimed"].isdigit():
             print(f"FAIL flat timing: cannot read the line '{line}'")
             return 1
         if fields["check"] != CHECKS[key[1]]:
@@ -47,6 +48,8 @@ def main():
         seen[key] = (float(fields["wns_ps"]), int(fields["violations"]))
         if seen[key][0] < 0 or seen[key][1] > 0:
             misses.append(f"{key[0]} {CHECKS[key[1]]} at {key[1]} {seen[key][0]:.1f} ps on {seen[key][1]} endpoints")
+        if int(fields["untimed"]) > 0:
+            misses.append(f"{key[0]} at {key[1]} leaves {fields['untimed']} register or SRAM data pins untimed")
 
     missing = sorted(SESSIONS - set(seen))
     if missing:
@@ -57,7 +60,7 @@ def main():
         return 1
     figures = ", ".join(f"{mode} {CHECKS[corner]} at {corner} {seen[(mode, corner)][0]:.1f} ps"
                         for mode, corner in sorted(SESSIONS))
-    print(f"PASS flat timing: no violating endpoint ({figures})")
+    print(f"PASS flat timing: no violating endpoint and no untimed data pin ({figures})")
     return 0
 
 

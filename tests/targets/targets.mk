@@ -117,6 +117,8 @@ targets-test:
 	$(call expect,fail,flat_hold_miss,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_hold_miss.txt)
 	$(call expect,fail,flat_missing_session,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_missing_session.txt)
 	$(call expect,fail,flat_unparsed,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_unparsed.txt)
+	$(call expect,fail,flat_untimed,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_untimed.txt)
+	$(call expect,fail,flat_no_untimed,python3 tests/targets/flat_verdict.py $(targets_cases)/flat_no_untimed.txt)
 	$(call expect,fail,flat_missing,python3 tests/targets/flat_verdict.py $(targets_cases)/absent.txt)
 	$(call expect,pass,partition_paths_good,$(call partition_paths_case,partition_paths_good.v,2))
 	$(call expect,fail,partition_paths_straight,$(call partition_paths_case,partition_paths_straight.v,2))
