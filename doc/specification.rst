@@ -340,10 +340,32 @@ In ``func`` every copy has 156 endpoints in and 39 to 48 out. In run r10
 the least setup slack, out of ``u_part3``, was its scan output driving the
 top's ``scan_out[6]`` port, and the least hold slack the sample port into
 ``u_part0`` (``smp_data[12]``). In ``shift`` only four or five endpoints in
-each direction have constrained paths across the boundary, at the valid,
-start, ready and reset registers and the scan output of chain 4. The other scan
-connections through the lockup latches have none in this mode, so their
-shift timing is not covered by this table.
+each direction had constrained paths across the boundary in run r11, so the
+table's shift columns did not cover the scan connections. The cause was
+OpenSTA's: it passes no rising edge through an ICG cell whose SE is held at
+1, so with ``scan_en`` held at its port every register behind a clock gate
+went untimed in shift mode (in the partition alone, 29,486 of its 31,289
+register and SRAM data pins). Since commit 5401af1 flat timing holds
+``scan_en`` at the scan flops' select pins instead and leaves the clock
+gates' SE pins free, so their clocks pass; whatever else ``scan_en`` drives
+is then timed both ways, which only adds paths. Each session also lists the
+register and SRAM data pins that have no timed path, apart from those held
+constant (the select pins and one register whose input is tied), and fails
+on any. On the top's tree database with the partitions of run r15, no pin
+was left untimed in any session.
+
+Alone, the partition takes its clock from the SDC's driving cell, whose
+early delay came out 2.5 ps above its late one. In the top, one clock
+buffer drives both ends of each internal path, and flat timing on the
+tree database of run r15's top read the partition's worst internal hold
+path (a scan link in lane 3) at -0.4 ps against +3.0 ps alone. Since
+commit 11aaa38 the partition's ECO stage keeps 6 ps of hold at FF on the
+extracted routes by swapping the register that launches each path under it
+to a slower threshold voltage of the same footprint, where every path
+through the register keeps 10 ps of setup at SS. On the routed database of
+run r15 it swapped six registers and took hold from +2.7 to +4.9 ps (one
+link, at 4.9 ps, could not be swapped), with no wire changed and setup
+unchanged.
 
 Clocks, reset and modes
 -----------------------

@@ -167,3 +167,13 @@ is at FF. A dash means the stage that gives the figure was not reached.
      - 17 (top, with the region adjustment)
      - 0 (partition)
      - 8,534.7 um2 partition cells
+   * - r16
+     - 1d586a9 (stages), 5401af1 (flat timing)
+     - both
+     - clean make signoff --record: partition SIGNOFF PASS recorded (28 checks); top routed clean, ECO stage to setup 0.0 and hold +5.5 / +9.5 ps; ECO design layout still routing after DRT-1231; hold swaps of 11aaa38 tried on a copy of the routed partition (+3.8 ps)
+     - +10.9 (partition, sign-off)
+     - 0
+     - +1.9 (partition, sign-off)
+     - 0
+     - 0
+     - 8,534.7 um2 partition cells; 105,149 um2 top design area

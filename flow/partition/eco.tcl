@@ -94,7 +94,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Hold margin for the placed contexts. Alone, the partition takes its clock from the SDC's driving
 # cell, whose early delay came out 2.5 ps above its late one; in the top, one clock buffer drives
 # both ends of each path, and flat timing read the worst internal hold path 3.4 ps worse than the
-# partition alone (-0.4 ps against +3.0 ps, on the top's tree database of run r16). So each hold
+# partition alone (-0.4 ps against +3.0 ps, on the tree database of run r15's top). So each hold
 # endpoint at FF under 6 ps on the extracted routes gets the register that launches its worst path
 # swapped to a slower threshold voltage of the same footprint (SLVT, then LVT, then RVT), kept
 # only where every path through the register keeps 10 ps of setup slack at SS and the endpoint

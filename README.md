@@ -10,7 +10,7 @@ copies of one hardened partition, `pic_partition`, with seven SRAMs each.
 
 ![herderite_pic routed](runs/herderite_pic_routed.png)
 
-The picture shows the routed top (run r11): the four partition copies in
+The picture shows the routed top (run r16): the four partition copies in
 grey, the six LLR SRAMs in blue at the ends of the column, the monitor
 keep-out hatched in red east of the column, and the top's registers
 coloured by unit, with the sample and coefficient inputs on the west edge
@@ -22,21 +22,28 @@ and the decoder ports on the east edge. The routed partition is in
 The RTL is frozen (commit f766cf5), with the partition and die outlines
 (see the specification, section RTL freeze).
 
-Release 1.0 is not recorded. The release build of run r15 started from a
-clean checkout of commit 3d0b84e and rebuilt the partition from the RTL.
-That partition is signed off and released: SIGNOFF PASS with `--record`
-(27 checks) and then with `--release` (28 checks, record included), setup
-+10.8 ps at SS and hold +2.7 ps at FF, figures in `runs/signoff.csv`. The
-top of that build is not signed off. Its global routing overflowed in the
-west channel mouth, where each sample and coefficient input carried about
-six hold buffers. With the HB delay cells for hold repair (commit
-0da4cb4) the first global route of commit 558f59c had no overflow and the
-route stage's repairs closed to -16.7 ps of setup at SS before detailed
-routing, which was in its third pass (1,600 violations after the second)
-when run r15 had to stop. So the rebuilt top, its flat timing, the top's
-scan flush and the ECO design have no sign-off run on this build, and
-`make signoff` has not run to the end as one command. The partition's
-sources and scripts are the same from commit 3d0b84e to this one.
+Release 1.0 is not recorded. Run r16 is one `make -j3 signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 1d586a9, with
+commit 5401af1 (flat timing only) pulled in before its flat timing ran
+(`runs/r16_release_build.rst`). Its partition passed sign-off with the
+record (28 checks; setup +10.9 ps at SS, hold +1.9 ps at FF). Its top was
+built and routed for the first time on the current scripts: global route
+without overflow, detailed routing clean after 1 h 59 min, and the
+scripted ECO stage on the routed database closed the last 12 setup
+endpoints (-4.5 ps) to setup 0.0 ps with hold +5.5 ps at SS and +9.5 ps at
+FF. The top's sign-off run, flat timing and scan flush were still running
+when this commit was written, so they have no verdict here; the ECO
+design's layout was still in its second detailed route after DRT-1231 and
+has no sign-off.
+
+Flat timing in shift mode had left most registers untimed, because
+OpenSTA passes no edge through a clock gate whose SE is held at 1; since
+commit 5401af1 it times them all and fails on any untimed data pin. On
+run r15's top tree it showed the partition's worst internal hold path at
+-0.4 ps in every copy against +3.0 ps alone. Commit 11aaa38 gives the
+partition's ECO stage a 6 ps hold margin by threshold-voltage swaps in
+place; on run r16's routed partition it took hold from +1.9 to +3.8 ps with
+the timing views unchanged, but no build from a clean checkout has it yet.
 
 The top was signed off before, in run r11 (SIGNOFF PASS, 29 checks, on the
 partition of run r08), with flat timing, both scan flushes and every own
@@ -55,8 +62,8 @@ this commit.
 | mutants caught | 85%, 70% in control | partition 86.7% and 85%, top 96.7% and 95% | sign-off r11 |
 | LLR read to soft symbol in every partition | at most 6 cycles | 6 | `make targets-check`, all 12 bench runs |
 | partial sum to extrinsic LLR | at most 7 cycles | 7 | `make targets-check`, all 12 bench runs |
-| setup at SS, 814 ps with OCV and uncertainty | 0 ps | partition +10.8 ps (r15, clean rebuild; +23.0 ps in r08); top 0.0 ps (a lockup latch that borrows time; every flop-to-flop path meets) | sign-off r15 (release run), r11 |
-| hold at FF | 0 ps | partition +2.7 ps (r15; +5.0 ps in r08); top +8.3 ps | sign-off r15 (release run), r11 |
+| setup at SS, 814 ps with OCV and uncertainty | 0 ps | partition +10.9 ps (r16; +10.8 ps in r15); top 0.0 ps (a lockup latch that borrows time; every flop-to-flop path meets) | sign-off r16 (partition), r11 (top); the r16 top's ECO stage reads 0.0 ps |
+| hold at FF | 0 ps | partition +1.9 ps (r16; +3.8 ps with the swaps of 11aaa38); top +8.3 ps | sign-off r16 (partition), r11 (top); the r16 top's ECO stage reads +9.5 ps |
 | port-register skew | sign-off limit (40.7 ps) | partition passes; top 39.4 ps at SS, 32.5 ps at TT, 28.3 ps at FF, all 233 within | r08, r11 |
 | SLVT share | at most 25% of cells | partition 8.12%, top 5.09% | `make targets-check` on r08, r11 |
 | partition standard-cell utilization | 52% | 52.0% at placement | `make targets-check` on r08 |
@@ -77,7 +84,9 @@ r12, on earlier scripts; the rebuilt top of run r15 had none):
 
 | level | run | verdict | failed checks |
 |---|---|---|---|
-| `pic_partition` | r15, clean rebuild of commit 3d0b84e, `--record` then `--release` | SIGNOFF PASS, 27 and 28 checks passed (the release run with record), figures in `runs/signoff.csv` | none |
+| `pic_partition` | r16, clean checkout of commit 1d586a9, `--record` | SIGNOFF PASS, 28 checks passed with the record, figures in `runs/signoff.csv` | none |
+| `pic_partition` | r15, clean rebuild of commit 3d0b84e, `--record` then `--release` | SIGNOFF PASS, 27 and 28 checks passed (the release run with record) | none |
+| `pic_partition` with the hold swaps of commit 11aaa38 | r16's routed partition, ECO stage and sign-off rerun in the working checkout | SIGNOFF FAIL: 28 passed, `routing` not run to the end (its tile run was killed for memory, `openroad exited with -9`), hold +3.8 ps | routing (not judged) |
 | `herderite_pic` | r11, `build/top_r15` on the partition of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
 | `pic_partition_eco` | r12, `build/pic_partition_eco` on the database of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
 | `herderite_pic_eco` | r12, the top of r11 with the ECO partition | SIGNOFF PASS, 30 checks passed, figures in `runs/signoff.csv` | none |
@@ -126,20 +135,18 @@ timing and the scan flush (run r12); the hand-off views of both designs
 
 Open:
 
-- release 1.0 and one `make signoff` from a clean checkout. Runs r13 and
-  r14 stopped in the partition (a port register 195 um from its pin, then
-  the ECO stage's DRT-1231). Run r15 rebuilt and released the partition,
-  but its `make -j3 signoff` was stopped at the top, the top's stages were
-  run again by `make top-final` on each fix, and the sign-off command took
-  `--record --release` only as separate runs, so `make signoff` now needs
-  `SIGNOFF_ARGS=--record` once and `--release` after it;
-- the rebuilt top (run r15): with the hold repair limited to BUFx2, about
-  a thousand hold buffers filled the west channel mouth and global routing
-  overflowed there. The HB delay cells (commit 0da4cb4) cut them to 334
-  and the first global route of commit 558f59c had no overflow, but its
-  detailed routing needed over 40 minutes a pass and had not finished
-  when the run stopped. No top of the current scripts has had a
-  sign-off run, flat timing or a scan flush;
+- release 1.0 and one `make signoff` from a clean checkout. Runs r13 to
+  r15 stopped before the top's sign-off. Run r16 ran `make -j3 signoff
+  SIGNOFF_ARGS=--record` from a clean checkout to the top's sign-off, but
+  the session ended before its verdicts and before the `--release` pass;
+- the top of run r16 (current scripts): its sign-off, flat timing and
+  scan flush had no verdict when this commit was written;
+- flat func hold inside the partition: about 3 ps worse in the top than
+  alone (-0.4 ps on run r15's top tree); the fix of commit 11aaa38 has run
+  only on a copy of run r16's routed partition, and one scan link there
+  stays at +3.8 ps because its launching register has only 7.7 ps of setup;
+- the ECO design: its layout script still routes again in the same session
+  after DRT-1231, and that route had not ended after 3 h 40 min in run r16;
 - the top's input hold margin of commit a114bba is no longer called, and
   its procedure `add_input_hold_margin` stays in `flow/scripts/stages.tcl`
   until the partition is next rebuilt, because that file is hashed into
@@ -160,10 +167,9 @@ Open:
   layout on the r15 partition was still in its route attempts after
   DRT-1231 when it was stopped to give the top the cores;
 - the ECO's six factor registers per partition are not on a scan chain;
-- in shift mode, flat timing constrains only four or five endpoints per
-  partition and direction across the levels: the paths launched by the
-  lockup latches come out unconstrained at SS, and one lane register of
-  chain 7 in `u_part0` has no shift path at all. The cause is not found;
+- shift-mode flat timing times every register since commit 5401af1, but
+  has run only on run r15's top tree (no top parasitics), not on a final
+  top;
 - no synthesis at LANES = 3, so review finding R4 rests on an estimate
   (specification, section Size);
 - surviving mutants, seven in the partition and two at the top (table
