@@ -113,3 +113,25 @@ the top stands as built. The sign-off run of that partition
 setup +10.9 ps, and failed only ``routing``, whose tile run the kernel
 killed for memory (``openroad exited with -9``) while the release build's
 routes ran; it has not been run again.
+
+Flat timing of the build
+------------------------
+
+With every register timed in shift mode, the build's flat timing
+(``build/flat/herderite_pic``) failed on two input ports::
+
+    mode=func corner=SS check=setup wns_ps=0.0 violations=0 untimed=0
+    mode=func corner=FF check=hold wns_ps=2.5 violations=0 untimed=0
+    mode=shift corner=SS check=setup wns_ps=4364.7 violations=0 untimed=0
+    mode=shift corner=FF check=hold wns_ps=-1.0 tns_ps=-1.1 violations=2 untimed=0
+      -1.0  coef_data[19]  u_coef_input.edge_data[19]$_DFF_P_/D
+      -0.1  coef_data[27]  u_coef_input.edge_data[27]$_DFF_P_/D
+
+The shift SDC, written on the top's final database, counts the ports from
+``u_llr_memory.macro_address[1][1]``, where the func SDC counts them from
+a register of the soft mapper. The cause of the difference between the
+modes' references is not yet read. Flat timing of the same top with the
+partition of commit 11aaa38 (``build/flat/dev16_swapped`` in the working
+checkout) gave func hold +4.4 ps in place of +2.5 ps; its shift sessions had not
+finished. The top's sign-off and scan flush had not
+finished when this record was written.

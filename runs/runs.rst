@@ -170,7 +170,7 @@ is at FF. A dash means the stage that gives the figure was not reached.
    * - r16
      - 1d586a9 (stages), 5401af1 (flat timing)
      - both
-     - clean make signoff --record: partition SIGNOFF PASS recorded (28 checks); top routed clean, ECO stage to setup 0.0 and hold +5.5 / +9.5 ps; ECO design layout still routing after DRT-1231; hold swaps of 11aaa38 tried on a copy of the routed partition (+3.8 ps)
+     - clean make signoff --record: partition SIGNOFF PASS recorded (28 checks); flat timing FAIL (shift hold -1.0 ps at 2 input ports); top routed clean, ECO stage to setup 0.0 and hold +5.5 / +9.5 ps; ECO design layout still routing after DRT-1231; hold swaps of 11aaa38 tried on a copy of the routed partition (+3.8 ps)
      - +10.9 (partition, sign-off)
      - 0
      - +1.9 (partition, sign-off)

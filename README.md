@@ -31,8 +31,12 @@ built and routed for the first time on the current scripts: global route
 without overflow, detailed routing clean after 1 h 59 min, and the
 scripted ECO stage on the routed database closed the last 12 setup
 endpoints (-4.5 ps) to setup 0.0 ps with hold +5.5 ps at SS and +9.5 ps at
-FF. The top's sign-off run, flat timing and scan flush were still running
-when this commit was written, so they have no verdict here; the ECO
+FF. Its flat timing failed on two shift-mode hold paths from input
+ports (`coef_data[19]` -1.0 ps and `coef_data[27]` -0.1 ps into the
+coefficient edge registers, against the shift SDC's port reference); func
+setup 0.0 ps, func hold +2.5 ps, shift setup +4,364.7 ps, no untimed data
+pin. The top's sign-off run and scan flush were still running when this
+commit was written, so they have no verdict here; the ECO
 design's layout was still in its second detailed route after DRT-1231 and
 has no sign-off.
 
@@ -71,7 +75,7 @@ this commit.
 | static IR drop | 0.6% partition, 2.4% top, 3% in all | partition 0.25% on both rails; top 2.04% (VDD) and 1.64% (VSS); sum 2.29% and 1.89% | sign-off r08, r11; `make targets-check` |
 | scan shift through every chain | all chains | partition 8 of 8; top 8 of 8 (48,395 flops and 32 lockup latches) | `make partition-scan-check`, `make top-scan-check` |
 | control outputs known after reset (four-state) | none unknown | passes | `make four-state` |
-| flat timing across both levels | setup and hold met | func setup 0.0 ps (no violation) and hold +2.0 ps; shift hold +10.0 ps; every placed context met | `make flat-timing` on r11 |
+| flat timing across both levels | setup and hold met | r16: func setup 0.0 ps (no violation), func hold +2.5 ps, shift setup +4,364.7 ps, shift hold -1.0 ps on 2 input-port endpoints (missed), no untimed data pin; r11: met, with shift mode mostly untimed | `make flat-timing` in r16 (commit 5401af1 on the stages of 1d586a9), r11 |
 | paths straight from one partition into another | none (every partition port registered at the top) | none, 640 partition input pins traced | `make targets-check` step `targets-partition-paths`; run by hand on the r15 top's CTS netlist |
 | hold buffers at the top | none planned | 4,994 (r11), against 10,191 in r10; 2,072 after the tree in r15 with the HB delay cells (SRAM inputs 275, port registers 348, scan links 883, others 566), not yet after routing | `make top-hold-report` on r10, r11; its CTS report on r15 |
 | standard cells at synthesis | planned 43,097 a partition and 23,798 at the top (specification, section Size; the statement of work estimated 24,000 and 14,000) | 43,097 and 23,798 | r08, r10 |
@@ -139,8 +143,12 @@ Open:
   r15 stopped before the top's sign-off. Run r16 ran `make -j3 signoff
   SIGNOFF_ARGS=--record` from a clean checkout to the top's sign-off, but
   the session ended before its verdicts and before the `--release` pass;
-- the top of run r16 (current scripts): its sign-off, flat timing and
-  scan flush had no verdict when this commit was written;
+- the top of run r16 (current scripts): its sign-off and scan flush had no
+  verdict when this commit was written, and its flat timing failed shift
+  hold at FF by 1.0 ps and 0.1 ps on two coefficient inputs (the first
+  shift-mode run that times these paths); with the hold swaps of commit
+  11aaa38 in the partition, func hold in flat timing rose from +2.5 to
+  +4.4 ps on the same top;
 - flat func hold inside the partition: about 3 ps worse in the top than
   alone (-0.4 ps on run r15's top tree); the fix of commit 11aaa38 has run
   only on a copy of run r16's routed partition, and one scan link there
