@@ -132,6 +132,6 @@ The shift SDC, written on the top's final database, counts the ports from
 a register of the soft mapper. The cause of the difference between the
 modes' references is not yet read. Flat timing of the same top with the
 partition of commit 11aaa38 (``build/flat/dev16_swapped`` in the working
-checkout) gave func hold +4.4 ps in place of +2.5 ps; its shift sessions had not
-finished. The top's sign-off and scan flush had not
+checkout) gave func hold +4.4 ps in place of +2.5 ps, and the same two
+shift hold misses at the inputs (-1.0 ps on 2 endpoints). The top's sign-off and scan flush had not
 finished when this record was written.
