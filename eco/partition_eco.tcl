@@ -4,6 +4,21 @@ set corners {SS FF}
 source flow/scripts/corners.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/stages.tcl
+source flow/scripts/eco_route.tcl
+set reports $results/reports
+set repaired $results/6_eco_repair.odb
+set access_nets $results/6_eco_access_nets.txt
+
+# Detailed route runs in sessions of its own from the repaired database (step route), as
+# flow/scripts/eco_route.tcl explains.
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
+    read_db $repaired
+    source $platform/setRC.tcl
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    eco_route_step $reports/6_eco_drc.rpt $access_nets $results/6_eco.odb
+    exit
+}
+
 read_db $::env(START_ODB)
 set ::clock_tree_built 1
 read_stage_constraints $::env(SDC_FILES)
@@ -522,44 +537,7 @@ foreach inst [$block getInsts] {
 }
 
 # Should the detailed router still stop on a pin with no access point (DRT-1231), the net of that
-# pin is routed afresh too.
-set reports $results/reports
+# pin is routed afresh too, in the next attempt.
 file mkdir $reports
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt == 4 || ![llength $pins]} {
-        utl::error FLW 83 "detailed route stopped: $message"
-    }
-    foreach {line pin_name} $pins {
-        set separator [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
-        set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
-        utl::warn FLW 84 "routing [$net getName] afresh for pin $pin_name"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-if {![design_is_routed]} {
-    utl::error FLW 85 "some nets are left unrouted after the ECO"
-}
-
-# fill as in the route stage
-set fill_cells {}
-foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-report_design_area
-write_db $results/6_eco.odb
+write_db $repaired
+eco_route_attempts [info script] [thread_count] $access_nets 4

@@ -31,7 +31,7 @@ $(eco_partition_dir)/1_synth.v: $(eco_partition_dir)/1_synth.stamp $(partition_d
 
 # the changed registers' cones in the frozen partition's final database
 $(eco_partition_dir)/6_eco.stamp: $(eco_partition_dir)/1_synth.v $(partition_dir)/6_final.odb FORCE
-	$(call stamp,,$(eco_partition_dir)/1_synth.v $(partition_dir)/6_final.odb eco/partition_eco.tcl \
+	$(call stamp,,$(eco_partition_dir)/1_synth.v $(partition_dir)/6_final.odb eco/partition_eco.tcl flow/scripts/eco_route.tcl \
 		$(openroad_stages) $(partition_sdc))
 
 $(eco_partition_dir)/6_eco.odb: $(eco_partition_dir)/6_eco.stamp

@@ -140,7 +140,7 @@ $(partition_dir)/6_route.odb: $(partition_dir)/6_route.stamp
 
 # partition ECO on the routed database
 $(partition_dir)/6_eco.stamp: $(partition_dir)/6_route.odb FORCE
-	$(call stamp,,$< flow/partition/eco.tcl $(openroad_stages) $(partition_sdc))
+	$(call stamp,,$< flow/partition/eco.tcl flow/scripts/eco_route.tcl $(openroad_stages) $(partition_sdc))
 
 $(partition_dir)/6_eco.odb: $(partition_dir)/6_eco.stamp
 	$(call run,$(partition_dir)/6_eco.log,env RESULTS=$(partition_dir) SDC_FILES="$(partition_sdc)" \

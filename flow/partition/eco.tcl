@@ -5,6 +5,7 @@ set corners {SS FF}
 source flow/scripts/corners.tcl
 source flow/scripts/constraints.tcl
 source flow/scripts/stages.tcl
+source flow/scripts/eco_route.tcl
 set reports $results/reports
 set repaired $results/6_eco_repair.odb
 set access_nets $results/6_eco_access_nets.txt
@@ -17,62 +18,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
     read_db $repaired
     source $platform/setRC.tcl
     set_routing_layers -signal M2-M6 -clock M4-M6
-    set block [ord::get_db_block]
-    set freed {}
-    if {[file exists $access_nets]} {
-        set freed [read [set channel [open $access_nets]]]
-        close $channel
-    }
-    foreach name $freed {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    utl::info FLW 64 "[llength $freed] nets freed for pins without access point"
-
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
-        set names {}
-        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 $slash-1]]
-            if {$inst eq "NULL"} {
-                utl::error FLW 65 "DRT names pin $pin, which the database does not hold"
-            }
-            set name [[[$inst findITerm [string range $pin $slash+1 end]] getNet] getName]
-            if {$name ni $freed} {
-                lappend names $name
-            }
-        }
-        if {![llength $names]} {
-            utl::error FLW 66 "detailed route of the ECO failed, and freeing more nets cannot help: $message"
-        }
-        set channel [open $access_nets a]
-        puts $channel [lsort -unique $names]
-        close $channel
-        utl::warn FLW 67 "no access point on pins of nets [lsort -unique $names]"
-        exit 3
-    }
-    if {![design_is_routed]} {
-        utl::error FLW 61 "some nets are left unrouted after the ECO"
-    }
-
-    # fill as in the route stage
-    set fill_cells {}
-    foreach vt {L R SL} {
-        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-            lappend fill_cells ${cell}_ASAP7_75t_$vt
-        }
-    }
-    filler_placement $fill_cells
-    check_placement -verbose
-    global_connect
-
-    report_design_area
-    write_db $results/6_eco.odb
+    eco_route_step $reports/6_eco_drc.rpt $access_nets $results/6_eco.odb
     exit
 }
 
@@ -296,27 +242,4 @@ global_route -end_incremental
 write_db $repaired
 
 # detailed route, up to four attempts
-file delete $access_nets
-set attempts 4
-for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    set ::env(ECO_STEP) route
-    set status 0
-    if {[catch {exec [info nameofexecutable] -exit -no_init -threads 8 [info script] >@ stdout 2>@ stderr} \
-            message options]} {
-        set code [dict get $options -errorcode]
-        if {[lindex $code 0] ne "CHILDSTATUS"} {
-            utl::error FLW 56 "ECO route did not run: $message"
-        }
-        set status [lindex $code 2]
-    }
-    if {$status == 0} {
-        break
-    }
-    if {$status != 3} {
-        utl::error FLW 57 "ECO route attempt $attempt failed"
-    }
-}
-if {$attempt > $attempts} {
-    utl::error FLW 58 "the ECO route still finds pins without access point after $attempts attempts"
-}
-utl::info FLW 59 "ECO routed in $attempt attempts"
+eco_route_attempts [info script] 8 $access_nets 4

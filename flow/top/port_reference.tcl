@@ -17,8 +17,43 @@ if {$::env(SPEF) ne "none"} {
 }
 
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILES)
+
+# OpenSTA passes no clock edge through an ICG cell whose SE is held at 1. With scan_en held at its
+# port, as the shift SDC holds it, the mean arrival would count only the registers outside the
+# clock gates, and the port budgets would count from another register than in func mode (run r16:
+# u_llr_memory.macro_address[1][1] in shift against a soft-store register in func, and shift hold
+# at FF missed by 1.0 ps on two coefficient inputs in flat timing). The clock tree is the same in
+# both modes, so the SDC is read with the hold on the scan flops' select pins instead, as flat
+# timing times shift mode, and the hold goes back to the port before the SDC is written.
+set port_hold {^(\s*)set_case_analysis 1 \[get_ports \{?scan_en\}?\]\s*$}
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDF*" *]
+set read_files {}
+set moved 0
+foreach file $::env(SDC_FILES) {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line $port_hold $text]} {
+        if {![llength $scan_flops]} {
+            utl::error FLW 123 "$file holds scan_en at its port, and the database has no scan flops"
+        }
+        set text [regsub -line $port_hold $text \
+            {\1set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]}]
+        set file $::env(OUT).read.sdc
+        set handle [open $file w]
+        puts -nonewline $handle $text
+        close $handle
+        incr moved
+    }
+    lappend read_files $file
+}
+read_constraints $read_files
 set_propagated_clock [all_clocks]
+if {$moved} {
+    unset_case_analysis [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set_case_analysis 1 [get_ports scan_en]
+    utl::info FLW 124 "port reference chosen with scan_en held at the select pins of [llength $scan_flops] scan flops"
+}
 if {![array size ::clock_arrival::chosen]} {
     utl::error FLW 120 "$::env(SDC_FILES) chose no port reference"
 }
