@@ -354,6 +354,24 @@ constant (the select pins and one register whose input is tied), and fails
 on any. On the top's tree database with the partitions of run r15, no pin
 was left untimed in any session.
 
+The same OpenSTA behaviour moved the shift mode's port reference. The shift
+SDC holds ``scan_en`` at its port, so when the top's final database
+resolved it, the mean clock arrival counted only the registers outside the
+clock gates, and the ports counted from ``u_llr_memory.macro_address[1][1]``
+instead of the func mode's soft-store register. In run r16 this gave two
+shift-mode hold misses at FF from coefficient inputs (``coef_data[19]``
+-1.0 ps, ``coef_data[27]`` -0.1 ps) that the same paths do not have in
+func mode, whose minimum input delays are the same 0 ps. The clock tree is
+the same in both modes, so since commit a768f6a the reference step reads
+the shift SDC with the hold on the scan flops' select pins, as flat timing
+times shift mode, and puts it back on the port before it writes the SDC.
+On run r16's top both modes now count from
+``u_soft_store.g_row[29].word[13]``, and shift hold at FF reads +4.4 ps
+(run r17). The sign-off command's own sessions time the registers behind
+clock gates in shift mode (``signoff help closing``), and in the top's
+sign-off of run r17 they took the same reference register in both modes at
+each corner.
+
 Alone, the partition takes its clock from the SDC's driving cell, whose
 early delay came out 2.5 ps above its late one. In the top, one clock
 buffer drives both ends of each internal path, and flat timing on the

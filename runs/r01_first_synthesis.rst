@@ -25,7 +25,7 @@ multipliers, about 5,900 cells), the 128-word output queue (4,600) and the
 soft-symbol store for the own term (4,300).
 
 Lanes (R4). The RTL is built for four lanes only. Three lanes would need
-the two-word table window and 11-cycle slots, which we did not write, so
+the two-word table window and 11-cycle slots, which the RTL does not have, so
 no synthesis at three lanes was run. Scaling the lane share (about 6,700
 cells a lane) gives roughly 41,000 cells at three lanes, further from the
 estimate of 24,000 than the ratio suggests, because the tables, buffers

@@ -1,8 +1,8 @@
 r15: the release build, signed off at the partition and stopped at the top's global route
 ==========================================================================================
 
-We cloned commit 3d0b84e into a folder of its own, with ``build/`` empty,
-and started ``make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS="--record --release"``.
+Commit 3d0b84e was cloned into a folder of its own, with ``build/`` empty,
+and ``make -j3 signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS="--record --release"`` started there.
 Beside it, a top build in the working checkout on the partition of run
 r14 (commit 3e5c498, whose partition scripts are those of 3d0b84e) went
 ahead of the release build to try the top's 30 ps input hold margin,
@@ -25,9 +25,9 @@ command takes ``--record`` and ``--release`` only in runs of their own::
     FAIL  signoff-partition            SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 After the restart described below, ``make signoff`` ran it with
-``--record`` (``build/signoff/pic_partition``), and then we ran
+``--record`` (``build/signoff/pic_partition``), and then
 ``signoff run signoff/pic_partition.toml -j 6 --release --out build/signoff/release_partition``
-by hand on the same build. Both passed::
+ran on the same build from the shell. Both passed::
 
     SIGNOFF PASS pic_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pic_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
@@ -63,7 +63,7 @@ needed over 30 rip-up passes. The CTS database held 4,186 hold cells, 986
 of them within 40 um of the west edge at the mouth's height, about six
 BUFx2 on each west input.
 
-We first took the 30 ps margin out of the top's stages (commit 7e7c42a),
+Commit 7e7c42a first took the 30 ps margin out of the top's stages,
 because it only served flat timing, and gave flat timing the top's own
 port reference instead (below). The release build, restarted on that
 commit, still placed 4,250 hold cells, 1,010 of them in the mouth. Its
@@ -122,7 +122,7 @@ Flat timing now reads each mode's SDC as the top's final database resolves
 it (``flow/top/port_reference.tcl``, run by ``make flat-timing``), so the
 ports count from the register that the top's own registers give, as in the
 top's sign-off and views, and no longer from one among the partitions'
-registers too. We checked the written SDC in OpenROAD and read it back in
+registers too. The written SDC was checked in OpenROAD and read back in
 OpenSTA without a warning, on the top's CTS database. It has not yet run on
 a final database.
 

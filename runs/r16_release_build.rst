@@ -1,10 +1,10 @@
 r16: clean make signoff of commit 1d586a9, the top routed and the flat hold miss inside the partition
 =====================================================================================================
 
-We cloned commit 1d586a9 into a folder of its own, with ``build/`` empty,
-and started ``make -j3 signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` at
-09:15 UTC. At 11:48, while the top was in detailed routing, we pulled
-commit 5401af1 into that clone, which changes only flat timing and its own
+Commit 1d586a9 was cloned into a folder of its own, with ``build/`` empty,
+and ``make -j3 signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` started there at
+09:15 UTC. At 11:48, while the top was in detailed routing, commit
+5401af1 was pulled into that clone, which changes only flat timing and its own
 check (``flow/top/flat_timing.tcl``, ``flow/top/flat.mk``,
 ``tests/targets/flat_verdict.py`` and its cases). Flat timing runs after the
 top's final stage as a make of its own, so the build's flat timing is that

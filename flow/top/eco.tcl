@@ -1,5 +1,5 @@
-# Top ECO on the routed database: the last setup and hold misses, mended by sizing, with only the
-# changed nets routed again
+# Top ECO on the routed database: the last setup, hold and slew misses, mended by sizing and
+# buffers, with only the changed nets routed again
 set results $::env(RESULTS)
 set_thread_count 4
 set corners {SS FF}
@@ -78,6 +78,62 @@ proc misses {side margin} {
         }
     }
     return $count
+}
+
+# Pins over Liberty's slew limit at any corner, as sign-off holds them (run r17: at SS, the gate
+# enable of output queue row 70, 384 ps against 320 ps, and its driver). Each is read from the
+# timer's report, and an unparsed line stops the stage.
+proc slew_misses {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $report \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            utl::error FLW 106 "unparsed slew report line: $line"
+        }
+        lappend pins $pin
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        utl::error FLW 107 "the slew report lists [llength $pins] pins, the timer counts [sta::max_slew_violation_count]"
+    }
+    return $pins
+}
+
+# A net with a pin over the slew limit gets a buffer beside its driver, which then drives the
+# net's wire and loads; the driver keeps only the short stub to the buffer.
+proc buffer_slew_nets {block pins} {
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    # the driver of each net first, since a buffer moves the driver onto a new net
+    set drivers {}
+    foreach name $pins {
+        set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+        set found [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $found] != 1} {
+            utl::error FLW 108 "net [get_full_name $net] has [llength $found] driver pins"
+        }
+        dict set drivers [get_full_name $found] $found
+    }
+    set index 0
+    dict for {driver pin} $drivers {
+        incr index
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set db_net [$iterm getNet]
+        set stub [odb::dbNet_create $block eco_slew_net_$index]
+        set buffer [odb::dbInst_create $block $master eco_slew_buf_$index]
+        $iterm disconnect
+        $iterm connect $stub
+        [$buffer findITerm A] connect $stub
+        [$buffer findITerm Y] connect $db_net
+        lassign [$inst getLocation] x y
+        $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 109 "[$buffer getName] buffers net [$db_net getName] beside its driver $driver"
+    }
 }
 
 # pins of each signal and clock net, as inst/term names
@@ -204,7 +260,7 @@ if {$step eq "route"} {
     # timing on the new wires, once the database is written
     extract $results/6_eco.spef
     read_timing $results/6_eco.spef
-    utl::info FLW 105 "after the ECO: [misses max 0] setup endpoints under 0 ps at SS, [misses min 0] hold endpoints under 0 ps at FF"
+    utl::info FLW 105 "after the ECO: [misses max 0] setup endpoints under 0 ps at SS, [misses min 0] hold endpoints under 0 ps at FF, [llength [slew_misses]] pins over the slew limit at SS"
     report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \
         -fields {slew cap fanout input_pins} -digits 1 > $reports/6_eco_setup.rpt
     report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -unique_paths_to_endpoint \
@@ -225,8 +281,9 @@ set setup_margin 5
 set hold_margin 1
 set setup_misses [misses max $setup_margin]
 set hold_misses [misses min $hold_margin]
-utl::info FLW 97 "$setup_misses setup endpoints under $setup_margin ps at SS, $hold_misses hold endpoints under $hold_margin ps at FF"
-if {$setup_misses == 0 && $hold_misses == 0} {
+set slew_pins [slew_misses]
+utl::info FLW 97 "$setup_misses setup endpoints under $setup_margin ps at SS, $hold_misses hold endpoints under $hold_margin ps at FF, [llength $slew_pins] pins over the slew limit at SS"
+if {$setup_misses == 0 && $hold_misses == 0 && ![llength $slew_pins]} {
     file copy -force $results/6_route.odb $results/6_eco.odb
     utl::info FLW 98 "nothing to repair: 6_eco.odb is 6_route.odb unchanged"
     exit
@@ -243,6 +300,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 set pins_before [net_pins $block]
 global_route -start_incremental
+if {[llength $slew_pins]} {
+    buffer_slew_nets $block $slew_pins
+}
 if {$setup_misses} {
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup -skip_last_gasp
 }
