@@ -25,7 +25,23 @@ the same outline, pins and grid. Its timing differs slightly from run r08
 (setup +10.8 ps at SS, hold +2.7 ps at FF), and its port registers now sit
 at the pins. Views for a chip build should come from that build or a later
 one, through ``make handoff``. The rebuilt top of run r15 is described in
-its run record, and its figures replace those below once it is signed off.
+its run record.
+
+Run r17 signed off both levels on the current scripts: the partition of run
+r16's clean build with the hold swaps of its ECO stage (setup +10.9 ps at
+SS, hold +3.8 ps at FF), and the top rebuilt in run r16 with the ECO stage
+of run r17 (setup 0.0 ps, hold +5.5 ps at SS and +9.5 ps at FF). Its outline,
+pins, grid and keep-out are those below. Its clock differs: the mean
+arrival of the top's registers, which is the block's insertion delay for
+the chip, is 608.7 ps at SS, 460.5 ps at TT and 377.4 ps at FF, with the
+references ``u_port1.ps_data[7]`` (SS), ``u_soft_store.g_row[21].word[18]``
+(TT) and ``u_reduction.bias_sum[8]`` (FF) in its sign-off sessions, and
+every port register within 26.5 ps (SS), 20.4 ps (TT) and 17.2 ps (FF) of
+it. Its static IR drop is 2.04% (VDD) and 1.64% (VSS) at the top and 0.40%
+and 0.27% in the partition, and its power 471 mW on the workload. Views for
+a chip build should come from run r17's build or a later one, through
+``make handoff``; the tables below keep the figures of runs r08 to r12 until
+they are written again from such a build.
 
 Outline
 -------

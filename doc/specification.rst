@@ -320,21 +320,27 @@ input took about six buffers between pin and port register, about a
 thousand in the west channel mouth, and global routing overflowed there
 (run r15). With the delay cells it took 334 there and 2,072 in all.
 
-The figures are from run r11, produced by ``make flat-timing`` on the r11
-final netlists and SPEF of both levels (the partition's of run r08).
+The figures are from run r17, produced by ``make flat-timing`` on the final
+netlists and SPEF of that run's top (commit 43c73a9) and partition (the
+routed partition of run r16 with the hold swaps of commit 11aaa38).
 
 ========== ========== ============== ============== ============== ==============
 instance   direction  func setup     func hold      shift setup    shift hold
 ========== ========== ============== ============== ============== ==============
-u_part0    into       208.2 / 0      12.9 / 0       9490.8 / 0     61.9 / 0
-u_part0    out        363.0 / 0      24.6 / 0       4490.8 / 0     32.1 / 0
-u_part1    into       281.5 / 0      31.7 / 0       9535.4 / 0     65.1 / 0
-u_part1    out        391.6 / 0      24.0 / 0       4482.4 / 0     31.4 / 0
-u_part2    into       269.2 / 0      48.4 / 0       9504.6 / 0     77.2 / 0
-u_part2    out        371.5 / 0      25.9 / 0       4468.7 / 0     26.9 / 0
-u_part3    into       208.4 / 0      43.4 / 0       9517.1 / 0     82.2 / 0
-u_part3    out        139.6 / 0      20.5 / 0       5702.4 / 0     41.1 / 0
+u_part0    into       188.8 / 0      40.1 / 0       4905.5 / 0     40.1 / 0
+u_part0    out        354.2 / 0      23.8 / 0       4410.3 / 0     23.8 / 0
+u_part1    into       183.6 / 0      70.5 / 0       4908.0 / 0     70.5 / 0
+u_part1    out        354.4 / 0      23.3 / 0       4429.7 / 0     23.3 / 0
+u_part2    into       192.5 / 0      46.9 / 0       4907.0 / 0     46.9 / 0
+u_part2    out        360.6 / 0      17.3 / 0       4419.6 / 0     17.3 / 0
+u_part3    into       172.3 / 0      70.1 / 0       4909.4 / 0     70.1 / 0
+u_part3    out        119.8 / 0      15.0 / 0       5631.8 / 0     15.0 / 0
 ========== ========== ============== ============== ============== ==============
+
+Hold reads the same in both modes, since both now count the ports from the
+same reference register and hold does not depend on the period. Inside the
+partitions, the worst hold path reads +4.4 ps in ``u_part0`` and +4.5 ps in
+the other three copies, against +3.8 ps for the partition alone.
 
 In ``func`` every copy has 156 endpoints in and 39 to 48 out. In run r10
 the least setup slack, out of ``u_part3``, was its scan output driving the

@@ -10,7 +10,7 @@ copies of one hardened partition, `pic_partition`, with seven SRAMs each.
 
 ![herderite_pic routed](runs/herderite_pic_routed.png)
 
-The picture shows the routed top (run r16): the four partition copies in
+The picture shows the routed top (run r17): the four partition copies in
 grey, the six LLR SRAMs in blue at the ends of the column, the monitor
 keep-out hatched in red east of the column, and the top's registers
 coloured by unit, with the sample and coefficient inputs on the west edge
@@ -22,79 +22,81 @@ and the decoder ports on the east edge. The routed partition is in
 The RTL is frozen (commit f766cf5), with the partition and die outlines
 (see the specification, section RTL freeze).
 
-Release 1.0 is not recorded. Run r16 is one `make -j3 signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 1d586a9, with
-commit 5401af1 (flat timing only) pulled in before its flat timing ran
-(`runs/r16_release_build.rst`). Its partition passed sign-off with the
-record (28 checks; setup +10.9 ps at SS, hold +1.9 ps at FF). Its top was
-built and routed for the first time on the current scripts: global route
-without overflow, detailed routing clean after 1 h 59 min, and the
-scripted ECO stage on the routed database closed the last 12 setup
-endpoints (-4.5 ps) to setup 0.0 ps with hold +5.5 ps at SS and +9.5 ps at
-FF. Its flat timing failed on two shift-mode hold paths from input
-ports (`coef_data[19]` -1.0 ps and `coef_data[27]` -0.1 ps into the
-coefficient edge registers, against the shift SDC's port reference); func
-setup 0.0 ps, func hold +2.5 ps, shift setup +4,364.7 ps, no untimed data
-pin. The top's sign-off run and scan flush were still running when this
-commit was written, so they have no verdict here; the ECO
-design's layout was still in its second detailed route after DRT-1231 and
-has no sign-off.
+Both levels of the frozen design are signed off on the current scripts,
+in run r17 (`runs/r17_signoff.rst`), with the figures of this README's
+tables from commit 43c73a9 unless a row names another run:
 
-Flat timing in shift mode had left most registers untimed, because
-OpenSTA passes no edge through a clock gate whose SE is held at 1; since
-commit 5401af1 it times them all and fails on any untimed data pin. On
-run r15's top tree it showed the partition's worst internal hold path at
--0.4 ps in every copy against +3.0 ps alone. Commit 11aaa38 gives the
-partition's ECO stage a 6 ps hold margin by threshold-voltage swaps in
-place; on run r16's routed partition it took hold from +1.9 to +3.8 ps with
-the timing views unchanged, but no build from a clean checkout has it yet.
+- `pic_partition`: SIGNOFF PASS with `--record`, 28 checks; setup
+  +10.9 ps at SS, hold +3.8 ps at FF.
+- `herderite_pic`: SIGNOFF PASS with `--record`, 28 checks; setup 0.0 ps
+  at SS (a scan lockup latch that borrows time; every flop-to-flop path
+  meets), hold +5.5 ps at SS and +9.5 ps at FF, port-register skew 26.5 ps
+  at SS against the bar of 40.7 ps.
+- Flat timing across both levels passes in both modes: func setup 0.0 ps,
+  func hold +4.4 ps, shift setup +4,364.4 ps, shift hold +4.4 ps, no
+  untimed data pin, and every placed context met.
 
-The top was signed off before, in run r11 (SIGNOFF PASS, 29 checks, on the
-partition of run r08), with flat timing, both scan flushes and every own
-check passing. The late change, partial cancellation, was built as a
-physical ECO on that partition's routed database and signed off at both
-levels in run r12 (`pic_partition_eco`, `herderite_pic_eco`). Those builds
-came from earlier scripts (commits 8e64b22, 96eae95, b004393 and 02ad657),
-so their figures in the table below describe those builds, not a build of
-this commit.
+Run r17 is not a build from a clean checkout. It is `make signoff` on the
+build folder of run r16, which was a clean checkout of commit 1d586a9, with
+the checkout moved on to commits a768f6a and 43c73a9. Stages run again only
+when the content of their inputs changes, so the partition up to its
+routed database and the top up to its routed database are r16's; the
+partition's ECO stage (the hold swaps of commit 11aaa38), its views, the
+top's ECO stage (the slew repair of commit 43c73a9) and everything after
+them ran in r17. A clean build of commit a768f6a was started beside it and
+stopped at the partition's route to leave memory to r17.
+
+Both levels also pass `signoff run --release` on the same build (the
+partition with 28 checks, the top with 29, each with its record compared).
+
+Release 1.0 is not recorded: the ECO design has no build of the current
+scripts (its layout stops on DRT-1231 at another pin in each route
+attempt, see Closed and open), and one `make signoff` from a clean checkout
+has not run to the end on these scripts.
+
+Earlier builds: the ECO design was signed off at both levels in run r12
+(`pic_partition_eco`, `herderite_pic_eco`) on the partition of run r08
+and the top of run r11, from earlier scripts (commits 8e64b22, 96eae95,
+b004393 and 02ad657); its rows below describe those builds.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained cycles per full-load iteration | at most 4,608 | 3,072 | bench workload, sign-off r08, r11 |
+| sustained cycles per full-load iteration | at most 4,608 | 3,072 | bench workload, sign-off r17 (both levels) |
 | testbench, bit-exact against the model | all runs | 12 of 12 pass; ECO design 17 of 17 | `make test` |
-| RTL coverage, lines and branches | 90% | top 98.9% and 97.1%, partition 100% and 100% | sign-off r11 |
-| mutants caught | 85%, 70% in control | partition 86.7% and 85%, top 96.7% and 95% | sign-off r11 |
-| LLR read to soft symbol in every partition | at most 6 cycles | 6 | `make targets-check`, all 12 bench runs |
-| partial sum to extrinsic LLR | at most 7 cycles | 7 | `make targets-check`, all 12 bench runs |
-| setup at SS, 814 ps with OCV and uncertainty | 0 ps | partition +10.9 ps (r16; +10.8 ps in r15); top 0.0 ps (a lockup latch that borrows time; every flop-to-flop path meets) | sign-off r16 (partition), r11 (top); the r16 top's ECO stage reads 0.0 ps |
-| hold at FF | 0 ps | partition +1.9 ps (r16; +3.8 ps with the swaps of 11aaa38); top +8.3 ps | sign-off r16 (partition), r11 (top); the r16 top's ECO stage reads +9.5 ps |
-| port-register skew | sign-off limit (40.7 ps) | partition passes; top 39.4 ps at SS, 32.5 ps at TT, 28.3 ps at FF, all 233 within | r08, r11 |
-| SLVT share | at most 25% of cells | partition 8.12%, top 5.09% | `make targets-check` on r08, r11 |
-| partition standard-cell utilization | 52% | 52.0% at placement | `make targets-check` on r08 |
-| channels between partitions | at most 12 um | 11.83 um | `make targets-check` on r11 |
-| static IR drop | 0.6% partition, 2.4% top, 3% in all | partition 0.25% on both rails; top 2.04% (VDD) and 1.64% (VSS); sum 2.29% and 1.89% | sign-off r08, r11; `make targets-check` |
-| scan shift through every chain | all chains | partition 8 of 8; top 8 of 8 (48,395 flops and 32 lockup latches) | `make partition-scan-check`, `make top-scan-check` |
+| RTL coverage, lines and branches | 90% | top 98.9% and 97.1%, partition 100% and 100% | sign-off r17 |
+| mutants caught | 85%, 70% in control | partition 86.7% and 85%, top 96.7% and 95% | sign-off r17 |
+| LLR read to soft symbol in every partition | at most 6 cycles | 6 | `make targets-check` in r17, all 12 bench runs |
+| partial sum to extrinsic LLR | at most 7 cycles | 7 | `make targets-check` in r17, all 12 bench runs |
+| setup at SS, 814 ps with OCV and uncertainty | 0 ps | partition +10.9 ps; top 0.0 ps (a lockup latch that borrows time; every flop-to-flop path meets) | sign-off r17 |
+| hold at FF | 0 ps | partition +3.8 ps; top +9.5 ps (+5.5 ps at SS) | sign-off r17 |
+| port-register skew | sign-off limit (40.7 ps); aim 30 ps at the top | partition 24.1 ps; top 26.5 ps at SS, 20.4 ps at TT, 17.2 ps at FF, all 233 within | sign-off r17 |
+| SLVT share | at most 25% of cells | partition 7.97%, top 5.49% | `make targets-check` in r17 |
+| partition standard-cell utilization | 52% | 52.0% at placement | `make targets-check` in r17 (the placement of r16) |
+| channels between partitions | at most 12 um | 11.83 um | `make targets-check` in r17 |
+| static IR drop | 0.6% partition, 2.4% top, 3% in all | partition 0.40% (VDD) and 0.27% (VSS); top 2.04% and 1.64%; sum 2.44% and 1.92% | sign-off r17; `make targets-check` in r17 |
+| scan shift through every chain | all chains | partition 8 of 8; top 8 of 8 (48,395 flops, 40 lockup latches or ports; 6,181 samples, 129 with every link checked) | `make targets-check` (partition) and `make top-scan-check` in r17 |
 | control outputs known after reset (four-state) | none unknown | passes | `make four-state` |
-| flat timing across both levels | setup and hold met | r16: func setup 0.0 ps (no violation), func hold +2.5 ps, shift setup +4,364.7 ps, shift hold -1.0 ps on 2 input-port endpoints (missed), no untimed data pin; r11: met, with shift mode mostly untimed | `make flat-timing` in r16 (commit 5401af1 on the stages of 1d586a9), r11 |
-| paths straight from one partition into another | none (every partition port registered at the top) | none, 640 partition input pins traced | `make targets-check` step `targets-partition-paths`; run by hand on the r15 top's CTS netlist |
-| hold buffers at the top | none planned | 4,994 (r11), against 10,191 in r10; 2,072 after the tree in r15 with the HB delay cells (SRAM inputs 275, port registers 348, scan links 883, others 566), not yet after routing | `make top-hold-report` on r10, r11; its CTS report on r15 |
+| flat timing across both levels | setup and hold met | func setup 0.0 ps (no violation), func hold +4.4 ps, shift setup +4,364.4 ps, shift hold +4.4 ps, no untimed data pin, all four placed contexts met | `make flat-timing` in r17 |
+| paths straight from one partition into another | none (every partition port registered at the top) | none, 640 partition input pins traced | `make targets-check` in r17 |
+| hold buffers at the top | none planned | 2,549 routed (SRAM inputs 392, port registers 323, scan links 923, others 911), 2,288 after the tree; 4,994 in r11 and 10,191 in r10 | `make top-hold-report` on r16's databases (before the slew ECO of r17, which added one buffer) |
 | standard cells at synthesis | planned 43,097 a partition and 23,798 at the top (specification, section Size; the statement of work estimated 24,000 and 14,000) | 43,097 and 23,798 | r08, r10 |
 
 ## Sign-off
 
 `signoff run` is the project's sign-off; only SIGNOFF PASS signs a level
-off. The last whole runs (the top rows are from the builds of runs r11 and
-r12, on earlier scripts; the rebuilt top of run r15 had none):
+off. The last whole runs of each level:
 
 | level | run | verdict | failed checks |
 |---|---|---|---|
-| `pic_partition` | r16, clean checkout of commit 1d586a9, `--record` | SIGNOFF PASS, 28 checks passed with the record, figures in `runs/signoff.csv` | none |
-| `pic_partition` | r15, clean rebuild of commit 3d0b84e, `--record` then `--release` | SIGNOFF PASS, 27 and 28 checks passed (the release run with record) | none |
-| `pic_partition` with the hold swaps of commit 11aaa38 | r16's routed partition, ECO stage and sign-off rerun in the working checkout | SIGNOFF FAIL: 28 passed, `routing` not run to the end (its tile run was killed for memory, `openroad exited with -9`), hold +3.8 ps | routing (not judged) |
-| `herderite_pic` | r11, `build/top_r15` on the partition of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
+| `pic_partition` | r17, `make signoff` with `--record` on r16's build (commit a768f6a) | SIGNOFF PASS, 28 checks passed, figures in `runs/signoff.csv` | none |
+| `pic_partition` | r17, the same build, `--release` | SIGNOFF PASS, 28 checks passed, `record` among them (16 of 16 figures as recorded) | none |
+| `herderite_pic` | r17, `--record` on the top of commit 43c73a9 | SIGNOFF PASS, 28 checks passed, figures in `runs/signoff.csv` | none |
+| `herderite_pic` | r17, the first `--record` run, on r16's top before the slew ECO | SIGNOFF FAIL, 27 checks passed | electrical: 2 pins over 320 ps of slew at SS |
+| `herderite_pic` | r17, the same build, `--release` | SIGNOFF PASS, 29 checks passed, `record` among them (16 of 16 figures as recorded) | none |
 | `pic_partition_eco` | r12, `build/pic_partition_eco` on the database of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
 | `herderite_pic_eco` | r12, the top of r11 with the ECO partition | SIGNOFF PASS, 30 checks passed, figures in `runs/signoff.csv` | none |
 
+The ECO design rows are from run r12, on earlier scripts.
 The ECO figures: partition setup +12.0 ps at SS and hold +4.7 ps at FF,
 365 cells added against the planned 600 at most, none moved, resized or
 removed; bench 3,072 cycles an iteration; partition coverage 100% of lines
@@ -137,47 +139,42 @@ timing and the scan flush (run r12); the hand-off views of both designs
 (`make handoff`, `make handoff HANDOFF_SET=eco`); the integration notes
 (`doc/integration.rst`).
 
+Closed in run r17: SIGNOFF PASS of both levels of the frozen design on
+the current scripts, flat timing in both modes with every register timed,
+the port-register skew at the top under the 30 ps aimed at (26.5 ps at SS),
+the partition's hold margin for its placed contexts (+4.4 ps in the worst
+copy against +3.8 ps alone), and the top's ECO stage mending setup, hold and
+slew on the routed database.
+
 Open:
 
-- release 1.0 and one `make signoff` from a clean checkout. Runs r13 to
-  r15 stopped before the top's sign-off. Run r16 ran `make -j3 signoff
-  SIGNOFF_ARGS=--record` from a clean checkout to the top's sign-off, but
-  the session ended before its verdicts and before the `--release` pass;
-- the top of run r16 (current scripts): its sign-off and scan flush had no
-  verdict when this commit was written, and its flat timing failed shift
-  hold at FF by 1.0 ps and 0.1 ps on two coefficient inputs (the first
-  shift-mode run that times these paths); with the hold swaps of commit
-  11aaa38 in the partition, func hold in flat timing rose from +2.5 to
-  +4.4 ps on the same top;
-- flat func hold inside the partition: about 3 ps worse in the top than
-  alone (-0.4 ps on run r15's top tree); the fix of commit 11aaa38 has run
-  only on a copy of run r16's routed partition, and one scan link there
-  stays at +3.8 ps because its launching register has only 7.7 ps of setup;
-- the ECO design: its layout script still routes again in the same session
-  after DRT-1231, and that route had not ended after 3 h 40 min in run r16;
+- release 1.0: the `--release` runs of r17 are in the sign-off table, but
+  the ECO design has no build of the current scripts, and one `make
+  signoff` from a clean checkout has not run to the end on them (r17 ran on
+  r16's clean build, moved on by three commits; see Status);
+- the ECO design's layout: in run r17 its detailed route stopped on
+  DRT-1231 in three attempts in a row, each at another scan flop's SE pin
+  15 to 40 um from the new cells, about three hours in all (the stage
+  allows four attempts, each in a session of its own since commit
+  a768f6a). A likely cause, not yet shown: the incremental route computes
+  access points only for the pins of the nets it was given, so a frozen net
+  that it rips up while repairing has none. The fourth attempt was still routing when this commit was
+  written. The next step is the way that `signoff help closing`
+  reports: destroy every wire, keep the guides and route once;
+- hold buffers at the top: 2,549 routed in r16's top (SRAM inputs 392,
+  port registers 323, scan links 923, others 911); those of the port
+  registers follow from the port budgets' minimum input delay of 0 ps and
+  the port registers' place in the tree's bar, those of the scan links from
+  the links between clock leaves, and most of the rest from the SRAMs' read
+  paths;
+- the partition's hold margin for its placed contexts: one scan link stays
+  at +3.8 ps alone (+4.4 ps in the top), under the 6 ps aimed at, because
+  its launching register has only 7.7 ps of setup;
 - the top's input hold margin of commit a114bba is no longer called, and
   its procedure `add_input_hold_margin` stays in `flow/scripts/stages.tcl`
   until the partition is next rebuilt, because that file is hashed into
   the partition's stages;
-- flat timing now takes the port reference from the top's final database
-  (specification, section Placed contexts); that step has run only on a
-  CTS database, not yet on a final one;
-- the port-register skew at SS had 1.3 ps to spare in run r11 (39.4 ps
-  against 40.7 ps, the output queue's read pointers), not the 30 ps aimed
-  at;
-- hold buffers at the top: 4,994 in run r11, and 2,072 after the tree in
-  run r15, where the routed count is not known yet; those of the port registers
-  follow from the port budgets' minimum input delay of 0 ps and the port
-  registers' place in the tree's bar, those of the scan links from the
-  1,122 links between clock leaves, and most of the rest from the SRAMs'
-  read paths;
-- the ECO design has no build or sign-off of the current scripts: its
-  layout on the r15 partition was still in its route attempts after
-  DRT-1231 when it was stopped to give the top the cores;
 - the ECO's six factor registers per partition are not on a scan chain;
-- shift-mode flat timing times every register since commit 5401af1, but
-  has run only on run r15's top tree (no top parasitics), not on a final
-  top;
 - no synthesis at LANES = 3, so review finding R4 rests on an estimate
   (specification, section Size);
 - surviving mutants, seven in the partition and two at the top (table
@@ -185,9 +182,13 @@ Open:
   so the sign-off's mutant runs can't catch them; mutant 101 fails an RTL
   assertion in the bench as `make test` builds it, which those runs leave
   out;
-- repeated flow code: the fill list, the stage preambles and the tree
-  procedures are still copied between the levels' scripts, because the
-  partition's scripts are those of its signed-off database;
+- repeated flow code: the partition's two ECO stages share their route
+  attempts and fill list (`flow/scripts/eco_route.tcl`), but the top's ECO
+  stage keeps its own route step (with the clock tree's spacing rules taken
+  off and put back), and the route stages' fill lists,
+  the stage preambles and the tree procedures are still copied between the
+  levels' scripts, because the partition's scripts are those of its
+  signed-off database;
 - the free room beside the chip buffers for the late change is not held
   open by a blockage.
 
