@@ -159,8 +159,11 @@ Open:
   a768f6a). A likely cause, not yet shown: the incremental route computes
   access points only for the pins of the nets it was given, so a frozen net
   that it rips up while repairing has none. The fourth attempt was still routing when this commit was
-  written. The next step is the way that `signoff help closing`
-  reports: destroy every wire, keep the guides and route once;
+  written. Since commit 01ed9b3 the attempt after a DRT-1231 destroys
+  every signal wire, keeps the global route's guides and routes the whole
+  partition once, as `signoff help closing` reports for such an ECO. That
+  has not run yet; it reroutes the frozen nets too, so the partition's
+  hold margin (+3.8 ps) may move;
 - hold buffers at the top: 2,549 routed in r16's top (SRAM inputs 392,
   port registers 323, scan links 923, others 911); those of the port
   registers follow from the port budgets' minimum input delay of 0 ps and
