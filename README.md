@@ -126,8 +126,9 @@ synthesis, floorplans, power grids, placement, scan chains with lockup
 latches across the levels, clock trees, routing, an ECO stage on the
 routed database, GDS and the partition's timing views, all scripted and
 run by make at both levels; the top's tree, balanced from its leaves, with
-its port registers within the port budgets' bar at SS, TT and FF and its
-hold buffers cut from 10,191 to 4,994 (run r11); flat timing across both
+its port registers within the port budgets' bar at SS, TT and FF (26.5 ps
+at SS in run r17) and its hold buffers cut from 10,191 (run r10) to 2,549
+routed (run r16's top); flat timing across both
 levels, with each partition's boundary timed on its own in all four
 placed contexts; the project's own checks for the targets that the
 sign-off command does not measure, each shown to fail on a bad input
@@ -135,7 +136,7 @@ sign-off command does not measure, each shown to fail on a bad input
 one partition into another; the late change as an ECO patch with its model,
 cases and bench runs (`make eco-bench`, 17 of 17), built as a physical ECO
 on the partition's routed database and signed off at both levels with flat
-timing and the scan flush (run r12); the hand-off views of both designs
+timing and the scan flush (run r12, on earlier scripts); the hand-off views of both designs
 (`make handoff`, `make handoff HANDOFF_SET=eco`); the integration notes
 (`doc/integration.rst`).
 
