@@ -36,15 +36,20 @@ tables from commit 43c73a9 unless a row names another run:
   func hold +4.4 ps, shift setup +4,364.4 ps, shift hold +4.4 ps, no
   untimed data pin, and every placed context met.
 
-Run r17 is not a build from a clean checkout. It is `make signoff` on the
-build folder of run r16, which was a clean checkout of commit 1d586a9, with
-the checkout moved on to commits a768f6a and 43c73a9. Stages run again only
-when the content of their inputs changes, so the partition up to its
-routed database and the top up to its routed database are r16's; the
-partition's ECO stage (the hold swaps of commit 11aaa38), its views, the
-top's ECO stage (the slew repair of commit 43c73a9) and everything after
-them ran in r17. A clean build of commit a768f6a was started beside it and
-stopped at the partition's route to leave memory to r17.
+Run r17 is not a build from a clean checkout. It is `make -j3 signoff
+SIGNOFF_ARGS=--record` on the build folder of run r16, which was a clean
+checkout of commit 1d586a9, with the checkout moved on to commit a768f6a.
+Stages run again only when the content of their inputs changes, so the
+partition up to its routed database and the top up to its routed database
+are r16's; the partition's ECO stage (the hold swaps of commit 11aaa38),
+its views and everything after them ran in r17. The top's sign-off then
+failed on slew, so the top's ECO stage of commit 43c73a9 ran on a copy of
+the same databases in the working checkout and went into the build folder
+with its stamps, and the top's steps ran again one by one: `signoff run
+--record`, `make flat-timing`, `make top-scan-check` and `make
+targets-check`. A clean build of commit a768f6a was started beside it,
+stopped at the partition's route to leave memory to r17, and started again
+on the current commit late in the session.
 
 Both levels also pass `signoff run --release` on the same build (the
 partition with 28 checks, the top with 29, each with its record compared).
