@@ -11,25 +11,10 @@ set access_nets $results/6_eco_access_nets.txt
 
 # Detailed route runs in sessions of its own from the repaired database (step route), as
 # flow/scripts/eco_route.tcl explains.
-#
-# In run r17 three incremental attempts in a row each stopped on DRT-1231 at another frozen scan
-# flop's SE pin, 15 to 40 um from the new cells. So once an attempt has stopped so, the next one
-# destroys every signal wire, keeps the global route's guides and routes the whole partition once,
-# as `signoff help closing` reports for such an ECO. Clock wires stay as they are.
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "route"} {
     read_db $repaired
     source $platform/setRC.tcl
     set_routing_layers -signal M2-M6 -clock M4-M6
-    if {[file exists $access_nets] && [file size $access_nets] > 0} {
-        set destroyed 0
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr destroyed
-            }
-        }
-        utl::info FLW 88 "after DRT-1231, every signal wire destroyed ($destroyed nets), to route from the guides"
-    }
     eco_route_step $reports/6_eco_drc.rpt $access_nets $results/6_eco.odb
     exit
 }
@@ -551,8 +536,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Should the detailed router stop on a pin with no access point (DRT-1231), the next attempt routes
-# every signal net afresh (see the route step above), on eight threads.
+# Should the detailed router still stop on a pin with no access point (DRT-1231), the net of that
+# pin is routed afresh too, in the next attempt.
 file mkdir $reports
 write_db $repaired
-eco_route_attempts [info script] 8 $access_nets 3
+eco_route_attempts [info script] [thread_count] $access_nets 4

@@ -159,10 +159,32 @@ the pins are not crowded by the ECO's cells. A likely cause, not yet shown:
 the router rips up frozen nets while it repairs the violations of its first
 passes (about 2,000 in the first), and the pins of such a net have no
 access point, since the incremental route computed access points only for
-the pins of the nets it was given (3,853 pins at its start). The fourth and last attempt was still
-routing when this record was written. `signoff help closing` reports that
-destroying every wire and keeping the guides also routed such an ECO; that
-is the next step if the attempts keep finding new pins.
+the pins of the nets it was given (3,853 pins at its start).
+
+The fourth and last attempt that the stage allows routed clean::
+
+    [INFO FLW-0059] ECO routed in 4 attempts
+
+The stage ran from 15:36 to 20:15 UTC, most of it in the four routes.
+Its threshold-voltage stage then found nothing to swap, and the final stage
+read on the extracted routes::
+
+    [INFO FLW-0040] SS setup WNS 13.7 TNS 0.0, hold WNS 20.7 TNS 0.0 ps
+    [INFO FLW-0040] FF setup WNS 309.7 TNS 0.0, hold WNS 2.8 TNS 0.0 ps
+
+`signoff help closing` reports that destroying every wire and keeping the
+guides also routed such an ECO; that reroutes the frozen nets too, so it is
+not in the flow.
+
+The ECO partition's sign-off with ``--record``
+(``build/signoff/pic_partition_eco``) passed 28 checks, ``frozen`` 7 of 7
+and the goals 6 of 6 among them: setup +13.7 ps at SS, hold +2.8 ps at FF,
+378 cells added, none moved; coverage 100% of lines and branches, mutants
+86.7% and 85% in control. Flat timing of the ECO design
+(``build/flat/eco``) passed: func setup 0.0 ps, func hold +3.5 ps, shift
+setup +4,364.4 ps, shift hold +3.5 ps, no untimed data pin. The ECO top's
+sign-off, its scan flush and the ECO design's own checks were still running
+when this record was written.
 
 Release runs
 ------------

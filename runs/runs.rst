@@ -180,7 +180,7 @@ is at FF. A dash means the stage that gives the figure was not reached.
    * - r17
      - a768f6a and 43c73a9 on r16's build of 1d586a9
      - both
-     - make signoff --record: partition SIGNOFF PASS recorded (28 checks, hold swaps of 11aaa38); top SIGNOFF FAIL on 2 slew pins, then with the slew ECO of 43c73a9 SIGNOFF PASS recorded (28 checks); --release PASS at both levels (28 and 29 checks); flat timing PASS in both modes with the shift port reference of a768f6a; ECO design layout stopped on DRT-1231 in its route attempts
+     - make signoff --record: partition SIGNOFF PASS recorded (28 checks, hold swaps of 11aaa38); top SIGNOFF FAIL on 2 slew pins, then with the slew ECO of 43c73a9 SIGNOFF PASS recorded (28 checks); --release PASS at both levels (28 and 29 checks); flat timing PASS in both modes with the shift port reference of a768f6a; ECO design layout routed clean in its fourth route attempt after three DRT-1231 stops (setup +13.7, hold +2.8 ps on its extracted routes)
      - +10.9 (partition), 0.0 (top), sign-off
      - 0
      - +3.8 (partition), +9.5 (top), sign-off

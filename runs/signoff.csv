@@ -43,15 +43,15 @@ pic_partition,timed_endpoints,42336
 pic_partition,wire_length_um,253004
 pic_partition_eco,bench_cycles,27789
 pic_partition_eco,bench_iteration_cycles,3072
-pic_partition_eco,cell_area_um2,8562.15
+pic_partition_eco,cell_area_um2,8575.71
 pic_partition_eco,core_area_um2,22479.6
 pic_partition_eco,die_area_um2,22805.5
 pic_partition_eco,excepted_endpoints,0
 pic_partition_eco,exceptions,2
-pic_partition_eco,hold_slack_ns,0.004683
+pic_partition_eco,hold_slack_ns,0.002845
 pic_partition_eco,period_ns,0.814
-pic_partition_eco,power_mw,99.2478
-pic_partition_eco,setup_slack_ns,0.01196
+pic_partition_eco,power_mw,99.2948
+pic_partition_eco,setup_slack_ns,0.013731
 pic_partition_eco,synth_cells,43419
 pic_partition_eco,timed_endpoints,42348
-pic_partition_eco,wire_length_um,251429
+pic_partition_eco,wire_length_um,260318

@@ -54,10 +54,17 @@ on the current commit late in the session.
 Both levels also pass `signoff run --release` on the same build (the
 partition with 28 checks, the top with 29, each with its record compared).
 
-Release 1.0 is not recorded: the ECO design has no build of the current
-scripts (its layout stops on DRT-1231 at another pin in each route
-attempt, see Closed and open), and one `make signoff` from a clean checkout
-has not run to the end on these scripts.
+Release 1.0 is not recorded. The ECO design was built again on the
+current scripts in run r17: its layout routed clean in the fourth route
+attempt (setup +13.7 ps at SS and hold +2.8 ps at FF on its extracted
+routes, 378 cells added, none moved or resized). Its partition,
+`pic_partition_eco`, passed sign-off with `--record` (28 checks, among them
+`frozen` 7 of 7; setup +13.7 ps, hold +2.8 ps), and its flat timing passed
+(func and shift hold +3.5 ps at FF, func setup 0.0 ps). The ECO top's
+sign-off, the ECO design's scan flush and its own checks were still
+running when this commit was written, so `herderite_pic_eco` is signed off
+only by run r12, on earlier scripts. One `make signoff` from a clean
+checkout has not run to the end on these scripts either.
 
 Earlier builds: the ECO design was signed off at both levels in run r12
 (`pic_partition_eco`, `herderite_pic_eco`) on the partition of run r08
@@ -98,10 +105,11 @@ off. The last whole runs of each level:
 | `herderite_pic` | r17, `--record` on the top of commit 43c73a9 | SIGNOFF PASS, 28 checks passed, figures in `runs/signoff.csv` | none |
 | `herderite_pic` | r17, the first `--record` run, on r16's top before the slew ECO | SIGNOFF FAIL, 27 checks passed | electrical: 2 pins over 320 ps of slew at SS |
 | `herderite_pic` | r17, the same build, `--release` | SIGNOFF PASS, 29 checks passed, `record` among them (16 of 16 figures as recorded) | none |
-| `pic_partition_eco` | r12, `build/pic_partition_eco` on the database of r08 | SIGNOFF PASS, 29 checks passed, figures in `runs/signoff.csv` | none |
+| `pic_partition_eco` | r17, `make signoff --record` on the partition of r17 | SIGNOFF PASS, 28 checks passed, figures in `runs/signoff.csv` | none |
+| `pic_partition_eco` | r12, `build/pic_partition_eco` on the database of r08 | SIGNOFF PASS, 29 checks passed | none |
 | `herderite_pic_eco` | r12, the top of r11 with the ECO partition | SIGNOFF PASS, 30 checks passed, figures in `runs/signoff.csv` | none |
 
-The ECO design rows are from run r12, on earlier scripts.
+The `herderite_pic_eco` row and the r12 row are from earlier scripts.
 The ECO figures: partition setup +12.0 ps at SS and hold +4.7 ps at FF,
 365 cells added against the planned 600 at most, none moved, resized or
 removed; bench 3,072 cycles an iteration; partition coverage 100% of lines
@@ -155,21 +163,19 @@ slew on the routed database.
 Open:
 
 - release 1.0: the `--release` runs of r17 are in the sign-off table, but
-  the ECO design has no build of the current scripts, and one `make
-  signoff` from a clean checkout has not run to the end on them (r17 ran on
-  r16's clean build, moved on by three commits; see Status);
-- the ECO design's layout: in run r17 its detailed route stopped on
-  DRT-1231 in three attempts in a row, each at another scan flop's SE pin
-  15 to 40 um from the new cells, about three hours in all (the stage
-  allows four attempts, each in a session of its own since commit
-  a768f6a). A likely cause, not yet shown: the incremental route computes
-  access points only for the pins of the nets it was given, so a frozen net
-  that it rips up while repairing has none. The fourth attempt was still routing when this commit was
-  written. Since commit 01ed9b3 the attempt after a DRT-1231 destroys
-  every signal wire, keeps the global route's guides and routes the whole
-  partition once, as `signoff help closing` reports for such an ECO. That
-  has not run yet; it reroutes the frozen nets too, so the partition's
-  hold margin (+3.8 ps) may move;
+  the ECO top's sign-off on the current scripts had not finished, and
+  one `make signoff` from a clean checkout has not run to the end on them
+  (r17 ran on r16's clean build, moved on by three commits; see Status);
+- the ECO design's layout takes long: in run r17 its detailed route stopped
+  on DRT-1231 in three attempts in a row, each at another scan flop's SE
+  pin 15 to 40 um from the new cells, and the fourth and last attempt that
+  the stage allows routed clean; with the repairs first, the stage took
+  from 15:36 to 20:15 UTC. A likely cause, not yet shown: the incremental
+  route computes access points only for the pins of the nets it was given,
+  so a frozen net that it rips up while repairing has none. `signoff help
+  closing` reports that destroying every wire and keeping the guides
+  routed such an ECO once; that reroutes the frozen nets too, so it is not
+  in the flow;
 - hold buffers at the top: 2,549 routed in r16's top (SRAM inputs 392,
   port registers 323, scan links 923, others 911); those of the port
   registers follow from the port budgets' minimum input delay of 0 ps and
