@@ -49,7 +49,8 @@ with its stamps, and the top's steps ran again one by one: `signoff run
 --record`, `make flat-timing`, `make top-scan-check` and `make
 targets-check`. A clean build of commit a768f6a was started beside it,
 stopped at the partition's route to leave memory to r17, and started again
-on the current commit late in the session.
+on commit 5e6fa42 at 19:44 UTC; it had not reached the top when this commit
+was written.
 
 Both levels also pass `signoff run --release` on the same build (the
 partition with 28 checks, the top with 29, each with its record compared).
