@@ -182,9 +182,10 @@ and the goals 6 of 6 among them: setup +13.7 ps at SS, hold +2.8 ps at FF,
 378 cells added, none moved; coverage 100% of lines and branches, mutants
 86.7% and 85% in control. Flat timing of the ECO design
 (``build/flat/eco``) passed: func setup 0.0 ps, func hold +3.5 ps, shift
-setup +4,364.4 ps, shift hold +3.5 ps, no untimed data pin. The ECO top's
-sign-off, its scan flush and the ECO design's own checks were still running
-when this record was written.
+setup +4,364.4 ps, shift hold +3.5 ps, no untimed data pin, and so did
+its scan flush through the top (``make top-scan-check`` on the ECO
+netlists). The ECO top's sign-off and the ECO design's own checks were
+still running when this record was written.
 
 Release runs
 ------------

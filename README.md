@@ -61,9 +61,9 @@ attempt (setup +13.7 ps at SS and hold +2.8 ps at FF on its extracted
 routes, 378 cells added, none moved or resized). Its partition,
 `pic_partition_eco`, passed sign-off with `--record` (28 checks, among them
 `frozen` 7 of 7; setup +13.7 ps, hold +2.8 ps), and its flat timing passed
-(func and shift hold +3.5 ps at FF, func setup 0.0 ps). The ECO top's
-sign-off, the ECO design's scan flush and its own checks were still
-running when this commit was written, so `herderite_pic_eco` is signed off
+(func and shift hold +3.5 ps at FF, func setup 0.0 ps), as did its scan
+flush through the top. The ECO top's sign-off and the ECO design's own
+checks were still running when this commit was written, so `herderite_pic_eco` is signed off
 only by run r12, on earlier scripts. One `make signoff` from a clean
 checkout has not run to the end on these scripts either.
 
