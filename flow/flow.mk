@@ -54,9 +54,13 @@ define stamp
 endef
 
 # $(call run,LOG,COMMAND) runs a stage into its log and shows the log's tail when it fails.
+# The log ends with a checksum of each output (flow/scripts/checksums.sh), so that two builds can be
+# compared stage by stage by reading their logs (flow/scripts/compare_builds.sh).
 define run
 	@echo "running $(notdir $@)"
+	@mkdir -p $(dir $(1)) && touch $(1).start
 	@$(2) > $(1) 2>&1 || { tail -n 30 $(1); echo "failed, see $(1)"; exit 1; }
+	@flow/scripts/checksums.sh $(1).start $@ >> $(1) && rm -f $(1).start
 endef
 
 # partition synthesis

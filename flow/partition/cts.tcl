@@ -172,7 +172,10 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 15
 
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring here: it takes its candidate cells in the order of a hash of their
+# addresses in memory, so two runs of one database mirrored 20,956 and 20,957 cells of the
+# partition (run r19) and the layouts parted from there. The later legalizations reset most
+# of its flips in any case.
 check_placement -verbose
 estimate_parasitics -placement
 

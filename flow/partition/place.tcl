@@ -17,12 +17,15 @@ estimate_parasitics -placement
 # repair at SS
 set_dont_use $dont_use_cells
 repair_design
-# Legalization and mirroring cost a few picoseconds after repair, so repair aims above zero.
+# Legalization costs a few picoseconds after repair, so repair aims above zero.
 repair_timing -setup -skip_last_gasp -setup_margin 10
 
 # legal placement
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring here: it takes its candidate cells in the order of a hash of their
+# addresses in memory, so two runs of one database mirrored 20,956 and 20,957 cells of the
+# partition (run r19) and the layouts parted from there. The later legalizations reset most
+# of its flips in any case.
 check_placement -verbose
 estimate_parasitics -placement
 

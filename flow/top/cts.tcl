@@ -261,7 +261,10 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 repair_timing -hold -hold_margin 15 -max_buffer_percent 60
 
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring here: it takes its candidate cells in the order of a hash of their
+# addresses in memory, so two runs of one database mirrored 20,956 and 20,957 cells of the
+# partition (run r19) and the layouts parted from there. The later legalizations reset most
+# of its flips in any case.
 check_placement -verbose
 estimate_parasitics -placement
 
