@@ -172,11 +172,20 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The new registers go on scan like the frozen partition's own (flow/partition/global_place.tcl):
+# each DFFHQN of the ECO netlist becomes the SDFH of its drive and Vt, which also has only QN.
+proc scan_master {master} {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+        utl::error FLW 130 "the new register master $master has no scan flop of its drive"
+    }
+    return SDFHx${drive}_ASAP7_75t_$vt
+}
+
 # new registers and cone gates
 set created {}
 set eco_instance [dict create]
 foreach name $new_registers {
-    set inst [odb::dbInst_create $block [$db findMaster [dict get $eco_master $name]] [database_name $name]]
+    set inst [odb::dbInst_create $block [$db findMaster [scan_master [dict get $eco_master $name]]] [database_name $name]]
     lappend created $inst
     dict set eco_instance $name $inst
 }
@@ -400,7 +409,11 @@ foreach name $new_registers {
     }
     set leaf [[$best findITerm CLK] getNet]
     [[dict get $eco_instance $name] findITerm CLK] connect $leaf
-    utl::info FLW 80 "[database_name $name] takes clock [$leaf getName] beside [$best getName]"
+    if {[$best findITerm SE] eq "NULL" || [[$best findITerm SE] getNet] eq "NULL"} {
+        utl::error FLW 131 "[$best getName], beside [database_name $name], has no scan enable"
+    }
+    [[dict get $eco_instance $name] findITerm SE] connect [[$best findITerm SE] getNet]
+    utl::info FLW 80 "[database_name $name] takes clock [$leaf getName] and scan enable beside [$best getName]"
 }
 
 # Legalization moves only the cells that the frozen layout does not have, and the ones that
@@ -429,6 +442,117 @@ foreach name [concat $new_registers $cone] {
     set farthest [expr {max($farthest, abs($placed_x - $x) + abs($placed_y - $y))}]
 }
 utl::info FLW 81 [format "new cells legalized at most %.1f um from their start places" [expr {double($farthest) / $dbu}]]
+
+# The new registers join one chain of the frozen partition. The frozen chain list gives every link
+# between two flops; the one cut is where the new registers, taken in placement order (nearest
+# first from the link's start), add the least wire, on one of the shortest chains, so that the
+# longest chain grows as little as it can. A link between two flops is never at a chain's end, so
+# the paths from scan_in and to scan_out stay as they are. The chain keeps its order otherwise, and
+# its length grows by the number of new registers.
+proc read_chains {path} {
+    set chains {}
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^chain (\d+) length (\d+) wire (\d+)$} $line -> index length wire]} {
+            lappend chains [list $index $length $wire {}]
+        } elseif {[regexp {^  (\S+)$} $line -> name] && [llength $chains]} {
+            lset chains end 3 [concat [lindex $chains end 3] [list $name]]
+        } elseif {[string trim $line] ne ""} {
+            utl::error FLW 132 "cannot read the chain list line '$line' of $path"
+        }
+    }
+    close $file
+    foreach chain $chains {
+        if {[llength [lindex $chain 3]] != [lindex $chain 1]} {
+            utl::error FLW 133 "chain [lindex $chain 0] of $path lists [llength [lindex $chain 3]] flops, not [lindex $chain 1]"
+        }
+    }
+    return $chains
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# the new registers in the order of a walk from a place, each time to the nearest one left
+proc walk_order {start insts} {
+    set order {}
+    set here $start
+    set wire 0
+    while {[llength $insts]} {
+        set best -1
+        set index 0
+        foreach inst $insts {
+            set d [distance $here [centre $inst]]
+            if {$best < 0 || $d < $best} {
+                set best $d
+                set best_index $index
+            }
+            incr index
+        }
+        set inst [lindex $insts $best_index]
+        set insts [lreplace $insts $best_index $best_index]
+        lappend order $inst
+        set here [centre $inst]
+        incr wire $best
+    }
+    list $order $wire $here
+}
+
+set frozen_chains [read_chains $::env(SCAN_CHAINS)]
+set new_flops [lmap name $new_registers {dict get $eco_instance $name}]
+set shortest [tcl::mathfunc::min {*}[lmap chain $frozen_chains {lindex $chain 1}]]
+set cut {}
+foreach chain $frozen_chains {
+    lassign $chain index length wire names
+    if {$length != $shortest} {
+        continue
+    }
+    set previous [centre [$block findInst [lindex $names 0]]]
+    for {set position 1} {$position < $length} {incr position} {
+        set here [centre [$block findInst [lindex $names $position]]]
+        lassign [walk_order $previous $new_flops] order wire_in last
+        set added [expr {$wire_in + [distance $last $here] - [distance $previous $here]}]
+        if {$cut eq {} || $added < [lindex $cut 0]} {
+            set cut [list $added $index [expr {$position - 1}] $order]
+        }
+        set previous $here
+    }
+}
+lassign $cut cut_wire cut_chain cut_position stitch_order
+set cut_names [lindex [lsearch -index 0 -inline $frozen_chains $cut_chain] 3]
+set link_from [$block findInst [lindex $cut_names $cut_position]]
+set link_to [$block findInst [lindex $cut_names [expr {$cut_position + 1}]]]
+
+proc output_net {inst} {
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $::block eco_[string trimright [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] _]_qn]
+    }
+    return [$output getNet]
+}
+
+set link_input [$link_to findITerm SI]
+set link_net [$link_input getNet]
+$link_input disconnect
+set net $link_net
+foreach inst $stitch_order {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+}
+$link_input connect $net
+set scan_nets [list [$link_net getName]]
+utl::info FLW 134 [format "chain %d cut between %s and %s (positions %d and %d of %d); %d new registers in, %.1f um of wire added" \
+    $cut_chain [$link_from getName] [$link_to getName] $cut_position [expr {$cut_position + 1}] $shortest \
+    [llength $stitch_order] [expr {double($cut_wire) / $dbu}]]
+foreach inst $stitch_order {
+    utl::info FLW 135 "  [$inst getName] joins chain $cut_chain"
+}
 
 # Every net with a new, resized, rewired or removed pin is routed again.
 proc unroute_changed_nets {} {
@@ -463,7 +587,8 @@ proc unroute_changed_nets {} {
 unroute_changed_nets
 global_route -end_incremental
 
-# Timing repair on the new cells and nets alone, from the global routes. Setup is repaired with a
+# Timing repair on the new cells and nets alone, from the global routes, and on the frozen scan
+# link that now feeds the first new register. Setup is repaired with a
 # margin of 60 ps: in the first full run of this stage the worst endpoints read +13.4 ps here and
 # -44.2 ps once routed and extracted. Every frozen cell and net
 # is held with dont_touch for it, and freed again after. Pin swaps, clones and buffer removal are
@@ -475,7 +600,8 @@ foreach inst $created {
 set held {}
 foreach object [concat [$block getInsts] [$block getNets]] {
     set name [$object getName]
-    if {![$object isDoNotTouch] && ![dict exists $new_names $name] && ![string match eco_* $name]} {
+    if {![$object isDoNotTouch] && ![dict exists $new_names $name] && ![string match eco_* $name]
+        && $name ni $scan_nets} {
         $object setDoNotTouch 1
         lappend held $object
     }
@@ -521,6 +647,51 @@ foreach name $targets {
 }
 report_checks -path_delay max -scenes SS -to $endpoints -format end -group_path_count 5
 report_checks -path_delay min -scenes FF -to $endpoints -format end -group_path_count 5
+
+# The new links at FF: clock arrivals at both ends (the earliest of the corners, which is FF's)
+# and hold, in ps. A lockup latch would be called for
+# where the capturing register's clock came more than 100 ps after the launching one's, which
+# delay cells then could not make up cheaply; the frozen chains need none.
+set link_ends [concat [list $link_from] $stitch_order [list $link_to]]
+set worst_hold ""
+for {set i 1} {$i < [llength $link_ends]} {incr i} {
+    set from [lindex $link_ends [expr {$i - 1}]]
+    set to [lindex $link_ends $i]
+    set arrivals {}
+    foreach inst [list $from $to] {
+        set pin [get_pins [$inst getName]/CLK]
+        lappend arrivals [get_property $pin arrival_min_rise]
+    }
+    set skew [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+    set slack [get_property [get_pins [$to getName]/SI] slack_min]
+    if {$worst_hold eq "" || $slack < $worst_hold} {
+        set worst_hold $slack
+    }
+    utl::info FLW 136 [format "link %s -> %s: clock at FF %.1f and %.1f ps, hold slack %.1f ps" \
+        [$from getName] [$to getName] {*}$arrivals $slack]
+    if {$skew > 100.0} {
+        utl::error FLW 137 [format "the link into %s needs a lockup latch: its clock comes %.1f ps late" [$to getName] $skew]
+    }
+}
+utl::info FLW 138 [format "new scan links: worst hold slack %.1f ps at FF (6 ps aimed at)" $worst_hold]
+
+# chain list of the ECO design: the frozen one with the new registers in their chain
+set chain_list $reports/6_eco_scan_chains.txt
+file mkdir $reports
+set file [open $chain_list w]
+foreach chain $frozen_chains {
+    lassign $chain index length wire names
+    if {$index == $cut_chain} {
+        set names [linsert $names [expr {$cut_position + 1}] {*}[lmap inst $stitch_order {$inst getName}]]
+        set wire [expr {$wire + round(double($cut_wire) / $dbu)}]
+    }
+    puts $file [format "chain %d length %d wire %d" $index [llength $names] $wire]
+    foreach name $names {
+        puts $file "  $name"
+    }
+}
+close $file
+utl::info FLW 139 "chain list written to $chain_list"
 
 # The SRAMs' nets are routed afresh as well, as in the frozen ECO stage: with their old wires in
 # place, the detailed router found no access point on SRAM pins beside the new cells (DRT-1231).

@@ -12,7 +12,7 @@ OPENROAD_ECO ?= openroad -exit -no_init -threads $(ECO_THREADS)
 
 eco-synth: $(eco_partition_dir)/1_synth.v
 eco-layout: $(eco_partition_dir)/6_eco.odb
-eco-final: $(eco_partition_dir)/6_final.odb $(eco_partition_dir)/6_final.gds
+eco-final: $(eco_partition_dir)/6_final.odb $(eco_partition_dir)/6_final.gds $(eco_partition_dir)/reports/6_final_scan_links.rpt
 eco-views: $(eco_partition_views)
 
 # Synthesis of the patched copy, as the frozen partition's. Yosys then names some delay-line and
@@ -29,14 +29,20 @@ $(eco_partition_dir)/1_synth.v: $(eco_partition_dir)/1_synth.stamp $(partition_d
 	$(call run,$(eco_partition_dir)/1_synth_names.log,$(PYTHON_EXE) eco/register_names.py \
 		$(partition_dir)/1_synth.v $(eco_partition_dir)/1_synth_yosys.v $@)
 
-# the changed registers' cones in the frozen partition's final database
+# The changed registers' cones in the frozen partition's final database, and the new registers on
+# one of its scan chains, whose list the stage writes beside its database.
+eco_partition_chains := $(eco_partition_dir)/reports/6_eco_scan_chains.txt
+
 $(eco_partition_dir)/6_eco.stamp: $(eco_partition_dir)/1_synth.v $(partition_dir)/6_final.odb FORCE
-	$(call stamp,,$(eco_partition_dir)/1_synth.v $(partition_dir)/6_final.odb eco/partition_eco.tcl flow/scripts/eco_route.tcl \
-		$(openroad_stages) $(partition_sdc))
+	$(call stamp,,$(eco_partition_dir)/1_synth.v $(partition_dir)/6_final.odb $(partition_dir)/reports/4_scan_chains.txt \
+		eco/partition_eco.tcl flow/scripts/eco_route.tcl $(openroad_stages) $(partition_sdc))
 
 $(eco_partition_dir)/6_eco.odb: $(eco_partition_dir)/6_eco.stamp
 	$(call run,$(eco_partition_dir)/6_eco.log,env RESULTS=$(eco_partition_dir) START_ODB=$(partition_dir)/6_final.odb \
-		ECO_NETLIST=$(eco_partition_dir)/1_synth.v SDC_FILES="$(partition_sdc)" $(OPENROAD_ECO) eco/partition_eco.tcl)
+		ECO_NETLIST=$(eco_partition_dir)/1_synth.v SCAN_CHAINS=$(partition_dir)/reports/4_scan_chains.txt \
+		SDC_FILES="$(partition_sdc)" $(OPENROAD_ECO) eco/partition_eco.tcl)
+
+$(eco_partition_chains): $(eco_partition_dir)/6_eco.odb
 
 # SLVT swaps of the ECO's own cells on extracted parasitics: one session chooses them, a second
 # applies them to the database, since extraction drops the router's patches
@@ -56,6 +62,14 @@ $(eco_partition_dir)/6_final.stamp: $(eco_partition_dir)/6_eco_vt.odb FORCE
 $(eco_partition_dir)/6_final.odb: $(eco_partition_dir)/6_final.stamp
 	$(call run,$(eco_partition_dir)/6_final.log,env RESULTS=$(eco_partition_dir) FINISH_INPUT=6_eco_vt.odb \
 		SDC_FILES="$(partition_sdc)" $(OPENROAD_ECO) flow/partition/finish.tcl)
+
+# the new scan links' setup and hold in shift mode, on the extracted parasitics
+$(eco_partition_dir)/reports/6_final_scan_links.rpt: $(eco_partition_dir)/6_final.odb $(eco_partition_chains) eco/scan_links.tcl
+	$(call run,$(eco_partition_dir)/6_final_scan_links.log,env ODB=$(eco_partition_dir)/6_final.odb \
+		SPEF=$(eco_partition_dir)/6_final.spef ECO_CHAINS=$(eco_partition_chains) \
+		FROZEN_CHAINS=$(partition_dir)/reports/4_scan_chains.txt REPORT=$@ \
+		SDC_FILES="constraints/pic_partition.drivers.sdc constraints/pic_partition.shift.sdc" \
+		$(OPENROAD_ECO) eco/scan_links.tcl)
 
 $(eco_partition_dir)/6_final.gds: $(eco_partition_dir)/6_final.odb flow/scripts/stream.py
 	$(call run,$(eco_partition_dir)/6_final_gds.log,$(KLAYOUT) -zz -r flow/scripts/stream.py -rd design=pic_partition \
@@ -79,9 +93,45 @@ $(eco_partition_dir)/views/pic_partition.lef: $(eco_partition_dir)/views/pic_par
 eco_top_dir := build/herderite_pic_eco
 eco_partition_lef := $(eco_partition_dir)/views/pic_partition.lef
 
-.PHONY: eco-top eco-signoff-steps
+eco_top_chains := $(eco_top_dir)/reports/5_cts_scan_chains.txt
 
-eco-top: $(eco_top_dir)/6_final.odb $(eco_top_dir)/6_final.gds
+.PHONY: eco-top eco-signoff-steps eco-scan-check eco-scan-bad-inputs
+
+eco-top: $(eco_top_dir)/6_final.odb $(eco_top_dir)/6_final.gds $(eco_top_chains)
+
+# The top's chain list with the ECO partition's chain lengths: the top's netlist is the frozen one.
+$(eco_top_dir)/chains.stamp: $(eco_partition_chains) FORCE
+	$(call stamp,,$(top_dir)/reports/5_cts_scan_chains.txt $(partition_dir)/reports/4_scan_chains.txt \
+		$(eco_partition_chains) eco/top_chains.py)
+
+$(eco_top_chains): $(eco_top_dir)/chains.stamp
+	@mkdir -p $(@D)
+	$(call run,$(eco_top_dir)/chains.log,$(PYTHON_EXE) eco/top_chains.py $(top_dir)/reports/5_cts_scan_chains.txt \
+		$(partition_dir)/reports/4_scan_chains.txt $(eco_partition_chains) $@)
+
+# Scan shift through every chain of the ECO partition's final netlist.
+eco-scan-check: $(eco_partition_dir)/scan_check/scan_flush.done
+
+$(eco_partition_dir)/scan_check/scan_flush.done: $(eco_partition_dir)/6_final.odb $(eco_partition_chains) $(wildcard tests/scan/*)
+	$(call run,$(eco_partition_dir)/scan_check.log,tests/scan/run.sh $(eco_partition_dir)/6_final.v \
+		$(eco_partition_chains) $(eco_partition_dir)/scan_check)
+	@touch $@
+
+# The flush must fail on inputs made bad on purpose: the chain list without the new registers, and
+# the netlist with two of the new links swapped, so that the chain skips one register and takes
+# another twice.
+eco_bad := $(eco_partition_dir)/scan_bad
+
+eco-scan-bad-inputs: $(eco_partition_dir)/6_final.odb $(eco_partition_chains)
+	@rm -rf $(eco_bad) && mkdir -p $(eco_bad)
+	@$(PYTHON_EXE) tests/scan/bad_inputs.py $(eco_partition_dir)/6_final.v $(eco_partition_chains) \
+		$(partition_dir)/reports/4_scan_chains.txt $(eco_bad)
+	@if tests/scan/run.sh $(eco_partition_dir)/6_final.v $(eco_bad)/without_new.txt $(eco_bad)/without_new \
+		> $(eco_bad)/without_new.log 2>&1; then echo "FAIL the flush passed the chain list without the new registers"; exit 1; \
+	else echo "ok   the flush fails on the chain list without the new registers: $$(grep -m 1 'scan chains:' $(eco_bad)/without_new.log)"; fi
+	@if tests/scan/run.sh $(eco_bad)/swapped_links.v $(eco_partition_chains) $(eco_bad)/swapped_links \
+		> $(eco_bad)/swapped_links.log 2>&1; then echo "FAIL the flush passed the netlist with two new links swapped"; exit 1; \
+	else echo "ok   the flush fails on the netlist with two new links swapped: $$(grep -m 1 'mismatches on' $(eco_bad)/swapped_links.log)"; fi
 
 # The top's database is the frozen one, copied so that the ECO's sign-off compares it with its start.
 $(eco_top_dir)/6_final.odb: $(top_dir)/6_final.odb
@@ -96,15 +146,16 @@ $(eco_top_dir)/6_final.gds: $(eco_top_dir)/6_final_gds.stamp
 	$(call top_stream,$(eco_partition_lef),$(eco_partition_dir)/6_final.gds)
 
 # Sign-off of the ECO design at both levels, flat timing and the top's scan flush on its netlists,
-# and the own checks that read its layout, as steps of make signoff. The ECO adds no scan cell, so
-# the partition's chains are the frozen ones.
-eco_flat := PARTITION_CHAINS=$(partition_dir)/reports/4_scan_chains.txt FLAT_PARTITION_DIR=$(eco_partition_dir) \
+# and the own checks that read its layout, as steps of make signoff. The ECO's new registers are on
+# one of the partition's chains, so both flushes read the ECO's chain lists.
+eco_flat := PARTITION_CHAINS=$(eco_partition_chains) TOP_CHAINS=$(eco_top_chains) FLAT_PARTITION_DIR=$(eco_partition_dir) \
 	FLAT_OUT=build/flat/eco TOP_SCAN_OUT=build/flat/eco/scan_check
 eco_targets := CHECKS_DIR=$(CHECKS_DIR)/eco TARGETS_PARTITION_NETLIST=$(eco_partition_dir)/6_final.v \
+	TARGETS_SCAN_CHAINS=$(eco_partition_chains) \
 	TARGETS_PARTITION_REPORT=build/signoff/pic_partition_eco/report.json \
 	TARGETS_TOP_REPORT=build/signoff/herderite_pic_eco/report.json
 eco_signoff_steps := eco-layout eco-top signoff-partition-eco signoff-top-eco flat-timing-eco scan-top-eco \
-	targets-eco targets-check-eco
+	scan-eco-bad-inputs targets-eco targets-check-eco
 
 .PHONY: $(addprefix step-,$(eco_signoff_steps))
 
@@ -123,8 +174,11 @@ step-signoff-top-eco: step-eco-top step-signoff-partition-eco | signoff-begin
 step-flat-timing-eco: step-eco-layout top-final | signoff-begin
 	-@tests/targets/run_check.sh flat-timing-eco $(MAKE) --no-print-directory flat-timing $(eco_flat)
 
-step-scan-top-eco: step-eco-layout top-final | signoff-begin
+step-scan-top-eco: step-eco-top | signoff-begin
 	-@tests/targets/run_check.sh scan-top-eco $(MAKE) --no-print-directory top-scan-check $(eco_flat)
+
+step-scan-eco-bad-inputs: step-eco-layout | signoff-begin
+	-@tests/targets/run_check.sh scan-eco-bad-inputs $(MAKE) --no-print-directory eco-scan-bad-inputs
 
 step-targets-eco: | signoff-begin
 	-@tests/targets/run_check.sh targets-eco $(MAKE) --no-print-directory eco-targets

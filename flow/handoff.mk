@@ -10,15 +10,21 @@ handoff_partition_dir.frozen := $(partition_dir)
 handoff_partition_dir.eco := build/pic_partition_eco
 handoff_partition_config.frozen := signoff/pic_partition.toml
 handoff_partition_config.eco := signoff/pic_partition_eco.toml
+handoff_partition_chains.frozen := $(partition_dir)/reports/4_scan_chains.txt
+handoff_partition_chains.eco := build/pic_partition_eco/reports/6_eco_scan_chains.txt
 HANDOFF_PARTITION_DIR ?= $(handoff_partition_dir.$(HANDOFF_SET))
 HANDOFF_PARTITION_CONFIG ?= $(handoff_partition_config.$(HANDOFF_SET))
+HANDOFF_PARTITION_CHAINS ?= $(handoff_partition_chains.$(HANDOFF_SET))
 TOP_DIR ?= $(top_dir)
 handoff_top_config.frozen := signoff/herderite_pic.toml
 handoff_top_config.eco := signoff/herderite_pic_eco.toml
 handoff_top_gds.frozen := $(TOP_DIR)/6_final.gds
 handoff_top_gds.eco := build/herderite_pic_eco/6_final.gds
+handoff_top_chains.frozen := $(TOP_DIR)/reports/5_cts_scan_chains.txt
+handoff_top_chains.eco := build/herderite_pic_eco/reports/5_cts_scan_chains.txt
 HANDOFF_TOP_CONFIG ?= $(handoff_top_config.$(HANDOFF_SET))
 HANDOFF_TOP_GDS ?= $(handoff_top_gds.$(HANDOFF_SET))
+HANDOFF_TOP_CHAINS ?= $(handoff_top_chains.$(HANDOFF_SET))
 OPENROAD_HANDOFF ?= $(OPENROAD_BACKEND)
 
 ifeq ($(HANDOFF_PARTITION_DIR),)
@@ -29,9 +35,10 @@ handoff_dir := build/handoff/$(HANDOFF_SET)
 handoff_work := $(handoff_dir)/work
 handoff_partition_libs := $(foreach corner,ss tt ff,$(HANDOFF_PARTITION_DIR)/views/pic_partition_$(corner).lib)
 handoff_partition_inputs := $(addprefix $(HANDOFF_PARTITION_DIR)/,6_final.gds 6_final.v 6_final.spef \
-	views/pic_partition.lef) $(handoff_partition_libs)
+	views/pic_partition.lef) $(handoff_partition_libs) $(HANDOFF_PARTITION_CHAINS)
 handoff_top_views := $(foreach corner,ss tt ff,$(handoff_work)/herderite_pic_$(corner).lib)
-handoff_top_inputs := $(addprefix $(TOP_DIR)/,6_final.odb 6_final.v 6_final.spef 6_final.stamp) $(HANDOFF_TOP_GDS)
+handoff_top_inputs := $(addprefix $(TOP_DIR)/,6_final.odb 6_final.v 6_final.spef 6_final.stamp) $(HANDOFF_TOP_GDS) \
+	$(HANDOFF_TOP_CHAINS)
 handoff_sdc = $(shell $(PYTHON_EXE) flow/handoff.py --list-sdc $(1))
 
 .PHONY: handoff
@@ -57,6 +64,7 @@ $(handoff_work)/pic_partition.stamp: FORCE
 $(handoff_dir)/pic_partition/README.md: $(handoff_work)/pic_partition.stamp
 	@$(PYTHON_EXE) flow/handoff.py --level pic_partition --config $(HANDOFF_PARTITION_CONFIG) \
 		--build $(HANDOFF_PARTITION_DIR) --lef $(HANDOFF_PARTITION_DIR)/views/pic_partition.lef \
+		--chains $(HANDOFF_PARTITION_CHAINS) \
 		--libs $(handoff_partition_libs) --out $(@D) --view-note "$(handoff_partition_note)"
 
 # The frozen top must have been built on the frozen partition's views, which its final stamp hashes.
@@ -90,5 +98,6 @@ $(handoff_work)/herderite_pic.stamp: $(handoff_top_views) $(handoff_work)/herder
 
 $(handoff_dir)/herderite_pic/README.md: $(handoff_work)/herderite_pic.stamp
 	@$(PYTHON_EXE) flow/handoff.py --level herderite_pic --config $(HANDOFF_TOP_CONFIG) \
-		--build $(TOP_DIR) --gds $(HANDOFF_TOP_GDS) --lef $(handoff_work)/herderite_pic.lef --libs $(handoff_top_views) --out $(@D) \
+		--build $(TOP_DIR) --gds $(HANDOFF_TOP_GDS) --lef $(handoff_work)/herderite_pic.lef --libs $(handoff_top_views) \
+		--chains $(HANDOFF_TOP_CHAINS) --out $(@D) \
 		--view-note "$(handoff_top_note)"

@@ -93,6 +93,9 @@ def readme(level, build, mode_list, sdc_sources, platform, hardened, note, view_
         lines.append(f"| `{level}_{corner}.spef` | parasitics for {CORNER_NAMES[corner]} |")
     for file, names in sdc_modes.items():
         lines.append(f"| `{file}` | constraints of the {' and '.join(names)} mode{'s' if len(names) > 1 else ''} |")
+    lines.append(f"| `{level}_scan_chains.txt` | scan chains, each from `scan_in[i]` to `scan_out[i]` in shift order: "
+                 "a `chain` line with its length, then its flops (SDFH has only QN, so each link inverts)"
+                 + (", lockup latches and partition crossings" if level != "pic_partition" else "") + " |")
     lines.append("| `SHA256SUMS` | hashes of every file above |")
     lines += [
         "",
@@ -137,6 +140,7 @@ def main():
     parser.add_argument("--build", help="level build folder with 6_final.gds, .v and .spef")
     parser.add_argument("--gds", help="the level's GDS, if not the build folder's 6_final.gds")
     parser.add_argument("--lef")
+    parser.add_argument("--chains", help="the level's scan chain list")
     parser.add_argument("--libs", nargs=3, metavar=("SS", "TT", "FF"))
     parser.add_argument("--view-note", default="", help="a sentence on where the views came from")
     parser.add_argument("--out")
@@ -147,7 +151,7 @@ def main():
         print(" ".join(sorted(files)))
         return
 
-    for option in ("level", "config", "build", "lef", "libs", "out"):
+    for option in ("level", "config", "build", "lef", "libs", "chains", "out"):
         if getattr(args, option) is None:
             parser.error(f"--{option.replace('_', '-')} is needed")
 
@@ -160,6 +164,7 @@ def main():
         f"{level}.lef": Path(args.lef),
         f"{level}.v": build / "6_final.v",
         f"{level}_ss.spef": build / "6_final.spef",
+        f"{level}_scan_chains.txt": Path(args.chains),
     }
     for corner, lib in zip(CORNERS, args.libs):
         inputs[f"{level}_{corner}.lib"] = Path(lib)

@@ -92,6 +92,11 @@ def scan_flops(cells):
     return {name for name, cell in cells.items() if cell.startswith("SDFH")}
 
 
+def plain_flops(cells):
+    """Flip-flops without a scan input, which no chain can reach."""
+    return sorted(name for name, cell in cells.items() if cell.startswith(("DFF", "ASYNC_DFF")))
+
+
 def main():
     if len(sys.argv) not in (4, 6):
         fail(__doc__.strip().splitlines()[-1])
@@ -102,6 +107,12 @@ def main():
     if len(sys.argv) == 6:
         partition_module, _, partition_cells = parse_netlist(sys.argv[4])
         partition = (partition_module, partition_cells, parse_report(sys.argv[5]))
+
+    # Every flop of each netlist is a scan flop.
+    for where, netlist_cells in [(module, cells)] + ([(partition[0], partition[1])] if partition else []):
+        plain = plain_flops(netlist_cells)
+        if plain:
+            fail(f"{where} has {len(plain)} flops with no scan input, on no chain: {', '.join(plain[:6])}")
 
     # Every scan flop of each netlist is on exactly one chain of its report.
     listed = [name for _, entries in report.values() for kind, name, _ in entries if kind == "flop"]
