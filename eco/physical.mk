@@ -117,9 +117,9 @@ $(eco_partition_dir)/scan_check/scan_flush.done: $(eco_partition_dir)/6_final.od
 		$(eco_partition_chains) $(eco_partition_dir)/scan_check)
 	@touch $@
 
-# The flush must fail on inputs made bad on purpose: the chain list without the new registers, and
-# the netlist with two of the new links swapped, so that the chain skips one register and takes
-# another twice.
+# The flush must fail on inputs made bad on purpose, each for its own reason: the chain list without
+# the new registers, and the netlist with the scan inputs of the second and fourth new registers
+# swapped, so that the chain skips two of them, which shift in a loop of their own.
 eco_bad := $(eco_partition_dir)/scan_bad
 
 eco-scan-bad-inputs: $(eco_partition_dir)/6_final.odb $(eco_partition_chains)
@@ -128,10 +128,14 @@ eco-scan-bad-inputs: $(eco_partition_dir)/6_final.odb $(eco_partition_chains)
 		$(partition_dir)/reports/4_scan_chains.txt $(eco_bad)
 	@if tests/scan/run.sh $(eco_partition_dir)/6_final.v $(eco_bad)/without_new.txt $(eco_bad)/without_new \
 		> $(eco_bad)/without_new.log 2>&1; then echo "FAIL the flush passed the chain list without the new registers"; exit 1; \
-	else echo "ok   the flush fails on the chain list without the new registers: $$(grep -m 1 'scan chains:' $(eco_bad)/without_new.log)"; fi
+	elif ! grep -q 'scan chains: .* lists [0-9]* flops' $(eco_bad)/without_new.log; then \
+		echo "FAIL the flush failed on the chain list without the new registers, but not for the flops it leaves out"; exit 1; \
+	else echo "PASS the flush fails on the chain list without the new registers: $$(grep -m 1 'scan chains:' $(eco_bad)/without_new.log)"; fi
 	@if tests/scan/run.sh $(eco_bad)/swapped_links.v $(eco_partition_chains) $(eco_bad)/swapped_links \
 		> $(eco_bad)/swapped_links.log 2>&1; then echo "FAIL the flush passed the netlist with two new links swapped"; exit 1; \
-	else echo "ok   the flush fails on the netlist with two new links swapped: $$(grep -m 1 'mismatches on' $(eco_bad)/swapped_links.log)"; fi
+	elif ! grep -q '^[1-9][0-9]* mismatches on' $(eco_bad)/swapped_links.log; then \
+		echo "FAIL the flush failed on the netlist with two new links swapped, but showed no mismatch"; exit 1; \
+	else echo "PASS the flush fails on the netlist with two new links swapped: $$(grep -m 1 'mismatches on' $(eco_bad)/swapped_links.log)"; fi
 
 # The top's database is the frozen one, copied so that the ECO's sign-off compares it with its start.
 $(eco_top_dir)/6_final.odb: $(top_dir)/6_final.odb

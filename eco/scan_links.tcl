@@ -1,11 +1,16 @@
 # The ECO design's new scan links on its final database and extracted parasitics, in shift mode:
-# setup at SS and hold at FF at the scan input of each new register and of the frozen register that
-# follows them. A report for the run record; the sign-off command's timing check is the judge.
+# the worst setup and hold slack of SS and FF at the scan input of each new register and of the
+# frozen register that follows them. A report for the run record; the sign-off command's timing
+# check is the judge.
 set corners {SS FF}
 source flow/scripts/corners.tcl
 source flow/scripts/constraints.tcl
+source flow/scripts/stages.tcl
 read_db $::env(ODB)
-read_constraints $::env(SDC_FILES)
+# The shift SDC holds scan_en at 1, and OpenSTA passes no clock edge through a clock gate whose
+# test enable is held so, which would leave every register behind a gate untimed here. scan_en is
+# left free instead, as in the flow's stages, with the shift SDC's clock and uncertainty.
+read_stage_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]
 foreach corner $corners {
     read_spef -corner $corner $::env(SPEF)
@@ -43,20 +48,16 @@ if {[llength $ends] < 2} {
 }
 
 set report [open $::env(REPORT) w]
-puts $report "scan input                                               setup SS (ps)   hold FF (ps)"
+puts $report "scan input (shift mode, worst of SS and FF)                setup (ps)     hold (ps)"
 set worst_hold ""
 set worst_setup ""
 foreach name $ends {
     set pin [get_pins $name/SI]
-    set paths {}
-    foreach {delay scene} {max SS min FF} {
-        set path [lindex [find_timing_paths -to $pin -path_delay $delay -scenes $scene] 0]
-        if {$path eq ""} {
-            utl::error FLW 141 "no $delay path at $scene ends at $name/SI"
-        }
-        lappend paths [get_property $path slack]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e20 || abs($hold) > 1e20} {
+        utl::error FLW 141 "$name/SI is not timed (setup '$setup', hold '$hold')"
     }
-    lassign $paths setup hold
     if {$worst_hold eq "" || $hold < $worst_hold} {
         set worst_hold $hold
     }
@@ -65,7 +66,7 @@ foreach name $ends {
     }
     puts $report [format "%-56s %12.1f %14.1f" [string map {\\ {}} $name] $setup $hold]
 }
-puts $report [format "worst: setup %.1f ps at SS, hold %.1f ps at FF, on %d links" $worst_setup $worst_hold [llength $ends]]
+puts $report [format "worst: setup %.1f ps, hold %.1f ps, on %d links" $worst_setup $worst_hold [llength $ends]]
 close $report
-utl::info FLW 142 [format "new scan links in shift mode: setup %.1f ps at SS, hold %.1f ps at FF (6 ps aimed at)" \
+utl::info FLW 142 [format "new scan links in shift mode: setup %.1f ps, hold %.1f ps (6 ps aimed at)" \
     $worst_setup $worst_hold]
