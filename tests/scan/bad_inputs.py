@@ -51,7 +51,8 @@ def main():
     spans = []
     for name in (new[1], new[3]):
         plain = name.replace("\\", "")
-        match = re.search(r"^ SDFH\w+ \\" + re.escape(plain) + r" \((.*?)\);", text, re.M | re.S)
+        match = re.search(r"^ SDFH\w+ (?:\\" + re.escape(plain) + r" |" + re.escape(plain) + r")\s*\((.*?)\);",
+                          text, re.M | re.S)
         if not match:
             fail(f"{netlist} has no scan flop {plain}")
         pin = re.search(r"\.SI\(([^()]*)\)", match.group(1))
