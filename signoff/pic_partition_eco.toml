@@ -60,16 +60,22 @@ macro_mw.fakeram_256x128 = 7.0
 
 # The ECO adds the scaling stage's cones and six registers beside the frozen cells, which stay in
 # their places, and routes only the nets it touches. The six registers are the clock tree's only new
-# sinks: each hangs on an existing leaf, beside a register of its own stage.
+# sinks: each hangs on an existing leaf, beside a register of its own stage. They are scan flops, on
+# partition chain 4: the ECO stage cuts that chain's frozen link from u_code1_port.ram_data[17] into
+# g_lane[0].u_lane.channel_delay[0][35], whose scan input now takes the last new register's output.
+# The stage chooses the link where the six add the least wire (56.3 um in the plan, made on the
+# rebuilt partition of commit 003fa6c); the registers at both ends keep their places and clocks.
 [frozen]
 start = "build/pic_partition/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_config.run_factor[0]$_DFFE_PP_", "u_config.run_factor[1]$_DFFE_PP_", "u_config.run_factor[2]$_DFFE_PP_",
-    "u_residual.factor[0]$_DFFE_PP_", "u_residual.factor[1]$_DFFE_PP_", "u_residual.factor[2]$_DFFE_PP_"]
-reason = "the factor registers of the late change, new sinks on existing clock leaves"
+    "u_residual.factor[0]$_DFFE_PP_", "u_residual.factor[1]$_DFFE_PP_", "u_residual.factor[2]$_DFFE_PP_",
+    "g_lane[0].u_lane.channel_delay[0][35]$_DFF_P_"]
+reason = "the factor registers of the late change, new sinks on existing clock leaves and scan flops on chain 4; the chain is cut at the scan input of g_lane[0].u_lane.channel_delay[0][35], which takes the last of them"
 
-# plan: about 360 cells from the ECO netlist's cones and a few repair buffers, no frozen cell moved,
-# resized or removed
+# plan: about 360 cells from the ECO netlist's cones, a few repair buffers and the hold buffers of
+# the new scan links (385 in the plan's trial on run r18's partition), no frozen cell moved, resized
+# or removed
 [[goal]]
 figure = "cells_added"
 max = 600

@@ -21,5 +21,9 @@ fi
         \( -name '*.odb' -o -name '*.def' -o -name '*.v' -o -name '*.spef' -o -name '*.sdc' -o -name '*.txt' \
         -o -name '*.lib' -o -name '*.lef' -o -name '*.rpt' \) -print
 } | sort -u | while read -r file; do
-    echo "checksum $(sha256sum "$file" | cut -d' ' -f1) $file"
+    # A SPEF file carries the date it was written, which is left out of its checksum.
+    case $file in
+        *.spef) echo "checksum $(sed '/^\*DATE /d' "$file" | sha256sum | cut -d' ' -f1) $file (without its *DATE line)" ;;
+        *) echo "checksum $(sha256sum "$file" | cut -d' ' -f1) $file" ;;
+    esac
 done

@@ -46,6 +46,10 @@ if stream.top_cell().dbbox().left < 0 or stream.top_cell().dbbox().bottom < 0:
     print(f"[ERROR] the layout reaches beyond the die's origin: {stream.top_cell().dbbox()}")
     errors += 1
 
-stream.write(out_file)
+# No dates in the library and cell headers, so that two builds of one layout give the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+stream.write(out_file, save_options)
 print(f"[INFO] {out_file}: {len(list(stream.each_cell()))} cells, {errors} errors")
 sys.exit(1 if errors else 0)
