@@ -115,6 +115,7 @@ eco-scan-check: $(eco_partition_dir)/scan_check/scan_flush.done
 $(eco_partition_dir)/scan_check/scan_flush.done: $(eco_partition_dir)/6_final.odb $(eco_partition_chains) $(wildcard tests/scan/*)
 	$(call run,$(eco_partition_dir)/scan_check.log,tests/scan/run.sh $(eco_partition_dir)/6_final.v \
 		$(eco_partition_chains) $(eco_partition_dir)/scan_check)
+	@$(call eco_places,$(eco_partition_dir)/scan_check/elements.txt,1)
 	@touch $@
 
 # The flush must fail on inputs made bad on purpose, each for its own reason: the chain list without
@@ -159,7 +160,7 @@ eco_targets := CHECKS_DIR=$(CHECKS_DIR)/eco TARGETS_PARTITION_NETLIST=$(eco_part
 	TARGETS_PARTITION_REPORT=build/signoff/pic_partition_eco/report.json \
 	TARGETS_TOP_REPORT=build/signoff/herderite_pic_eco/report.json
 eco_signoff_steps := eco-layout eco-top signoff-partition-eco signoff-top-eco flat-timing-eco scan-top-eco \
-	scan-eco-bad-inputs targets-eco targets-check-eco
+	scan-eco-bad-inputs targets-eco targets-check-eco scan-eco-places
 
 .PHONY: $(addprefix step-,$(eco_signoff_steps))
 
@@ -180,6 +181,13 @@ step-flat-timing-eco: step-eco-layout top-final | signoff-begin
 
 step-scan-top-eco: step-eco-top | signoff-begin
 	-@tests/targets/run_check.sh scan-top-eco $(MAKE) --no-print-directory top-scan-check $(eco_flat)
+
+# where the flushes found the new registers: once in the partition's own, in each copy in the top's
+eco_places = $(PYTHON_EXE) tests/scan/new_places.py $(1) $(eco_partition_chains) $(partition_dir)/reports/4_scan_chains.txt $(2)
+
+step-scan-eco-places: step-targets-check-eco step-scan-top-eco | signoff-begin
+	-@tests/targets/run_check.sh scan-eco-places-partition $(call eco_places,$(CHECKS_DIR)/eco/scan_partition/elements.txt,1)
+	-@tests/targets/run_check.sh scan-eco-places-top $(call eco_places,build/flat/eco/scan_check/elements.txt,4)
 
 step-scan-eco-bad-inputs: step-eco-layout | signoff-begin
 	-@tests/targets/run_check.sh scan-eco-bad-inputs $(MAKE) --no-print-directory eco-scan-bad-inputs
