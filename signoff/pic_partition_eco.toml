@@ -65,13 +65,14 @@ macro_mw.fakeram_256x128 = 7.0
 # g_lane[0].u_lane.channel_delay[0][35], whose scan input now takes the last new register's output.
 # The stage chooses the link where the six add the least wire (56.3 um in the plan, made on the
 # rebuilt partition of commit 003fa6c); the registers at both ends keep their places and clocks.
+# None of the kept aspects covers a scan input's net, and the command fails an exception that
+# matches no change (run r20), so the cut link is named in the reason, not in the list.
 [frozen]
 start = "build/pic_partition/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_config.run_factor[0]$_DFFE_PP_", "u_config.run_factor[1]$_DFFE_PP_", "u_config.run_factor[2]$_DFFE_PP_",
-    "u_residual.factor[0]$_DFFE_PP_", "u_residual.factor[1]$_DFFE_PP_", "u_residual.factor[2]$_DFFE_PP_",
-    "g_lane[0].u_lane.channel_delay[0][35]$_DFF_P_"]
-reason = "the factor registers of the late change, new sinks on existing clock leaves and scan flops on chain 4; the chain is cut at the scan input of g_lane[0].u_lane.channel_delay[0][35], which takes the last of them"
+    "u_residual.factor[0]$_DFFE_PP_", "u_residual.factor[1]$_DFFE_PP_", "u_residual.factor[2]$_DFFE_PP_"]
+reason = "the factor registers of the late change, new sinks on existing clock leaves and scan flops on partition chain 4, which is cut at the scan input of g_lane[0].u_lane.channel_delay[0][35]; that register stays in its place and on its leaf, so no kept aspect changes there and no exception names it"
 
 # plan: about 360 cells from the ECO netlist's cones, a few repair buffers and the hold buffers of
 # the new scan links (385 in the plan's trial on run r18's partition), no frozen cell moved, resized
