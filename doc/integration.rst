@@ -311,8 +311,32 @@ takes 6,053 shift cycles, or 60.5 us at 10 ns. Each scan flop passes its
 data on inverted and the latches do not invert, so a chain with an odd
 number of flops inverts. ``make top-scan-check`` shifted a pattern through
 all 8 chains (48,395 flops) of run r18's final netlist, with the
-partition's netlist in its four places, and passed; so did the same flush
-with the ECO partition's netlist.
+partition's netlist in its four places, and passed.
+
+In the ECO design the six new registers of each partition are scan flops on
+partition chain 4, between ``u_code1_port.ram_data[17]`` and
+``g_lane[0].u_lane.channel_delay[0][35]``, in this order:
+``u_residual.factor[2]``, ``factor[1]``, ``factor[0]``,
+``u_config.run_factor[2]``, ``run_factor[0]``, ``run_factor[1]`` (positions
+965 to 970 of the partition's chain). Ports, pins and the number of chains
+stay as they are, and the top's netlist does not change; only chain 4 grows:
+
+=====  ==========  ==================  ==============  ============================
+chain  top flops   flops in each       flops from      ``scan_out`` against
+                   partition           pin to pin      ``scan_in``
+=====  ==========  ==================  ==============  ============================
+4      952         1,280               6,072           not inverted
+=====  ==========  ==================  ==============  ============================
+
+The other chains are those of the table above, so the ECO design's chains
+hold 48,419 flops and its longest chain, chain 4, takes 6,072 shift cycles
+(60.7 us at 10 ns). The chain lists of the ECO design are
+``reports/6_eco_scan_chains.txt`` in the ECO partition's build folder and
+``reports/5_cts_scan_chains.txt`` in ``build/herderite_pic_eco``, which
+``eco/top_chains.py`` writes from the frozen top's list with the ECO
+partition's lengths; both flushes and the hand-off read them
+(``pic_partition_scan_chains.txt`` and ``herderite_pic_scan_chains.txt`` in
+each hand-off folder).
 
 Hand-off views
 --------------
