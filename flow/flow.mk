@@ -63,6 +63,19 @@ define run
 	@flow/scripts/checksums.sh $(1).start $@ >> $(1) && rm -f $(1).start
 endef
 
+# Checksums of a whole build, to compare it with another (flow/scripts/compare_builds.sh): the
+# stage logs' lines, and the DEF of each database, whose bytes can differ where the layout does not.
+# make compare-release compares this build with the list that the release build left in runs/.
+RELEASE_CHECKSUMS ?= runs/r20_checksums.txt
+.PHONY: build-checksums compare-release
+build-checksums:
+	flow/scripts/odb_contents.sh build 4 > build/contents.txt
+	flow/scripts/compare_builds.sh --list build > build/checksums.txt
+
+compare-release: build-checksums
+	flow/scripts/compare_builds.sh $(RELEASE_CHECKSUMS) build > build/compare_release.txt; \
+	    rc=$$?; cat build/compare_release.txt; exit $$rc
+
 # partition synthesis
 $(partition_dir)/1_synth.stamp: FORCE
 	$(call stamp,$(PARTITION_PARAMS),$(PARTITION_SOURCES) flow/scripts/synth.tcl flow/scripts/dont_use.tcl)
