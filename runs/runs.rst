@@ -197,3 +197,23 @@ is at FF. A dash means the stage that gives the figure was not reached.
      - 0
      - 0
      - 8,534.7 um2 partition cells; 105,180 um2 top design area
+   * - r19
+     - cf72c70 against r18; 003fa6c twice
+     - partition
+     - where two builds of one commit part: the tree stage's optimize_mirroring (DPL-0020 20,957 against 20,956 mirrored); removed in 003fa6c, after which two partition builds side by side gave the same checksums at every stage to the views (GDS and SPEF dates aside)
+     - +5.9 (partition, ECO stage)
+     - 0
+     - +2.4 (partition, ECO stage)
+     - 0
+     - 0
+     - -
+   * - r20
+     - 7b71455, clean checkout
+     - both designs, all four levels
+     - release 1.1 build: make signoff --record, then --release; pic_partition SIGNOFF PASS (28, then 29 with --release), pic_partition_eco PASS (29, then 30; 364 cells added, new registers on chain 4); herderite_pic SIGNOFF FAIL on clocks (slew 94.9 ps at TT at rst_n_edge/CLK, limit 60); flat timing FAIL (func setup -1.1 ps on one input path); scan flushes and own target checks PASS; top rebuilt on the same partition views the same through its tree stage
+     - +5.9 (partition), +5.9 (ECO partition), 0.0 (top), sign-off
+     - 0
+     - +2.4 (partition), +2.3 (ECO partition), +4.8 (top), sign-off
+     - 0
+     - 0
+     - 8,536.0 um2 partition cells; 30,071 top cells placed

@@ -308,7 +308,9 @@ proc repeat_long_wires {root limit master} {
 }
 
 # A node that drives registers beside other tree nodes gives its registers a leaf buffer of their
-# own, so that they can be delayed apart from the nodes below.
+# own, so that they can be delayed apart from the nodes below. The leaf buffer stands at its
+# registers' middle: at the node's place, one that drove a register 84 um away left 94.9 ps of
+# slew at that clock pin at TT on the routed top (run r20), where sign-off allows 60.
 proc split_mixed_nodes {nodes master} {
     set block [ord::get_db_block]
     set split 0
@@ -337,7 +339,17 @@ proc split_mixed_nodes {nodes master} {
             $iterm disconnect
             $iterm connect $output
         }
-        $buffer setLocation {*}[$inst getLocation]
+        set x 0
+        set y 0
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] found sink_x sink_y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] sink_x sink_y
+            }
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+        }
+        $buffer setLocation [expr {round($x / [llength $registers])}] [expr {round($y / [llength $registers])}]
         $buffer setPlacementStatus PLACED
         incr split
     }

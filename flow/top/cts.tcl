@@ -36,6 +36,9 @@ estimate_parasitics -placement
 # The builder's tree spread the registers over 130 ps at SS, and put the port registers at the
 # die's edges about 70 ps after the registers' mean, which is the reference of the port budgets
 # (run r10). Repeaters break its long wires, and delay stages bring every leaf to the latest one.
+# A node's own registers get their leaf buffer first, so that a long wire to it is repeated too:
+# run r20's leaf buffer stood 84 um from its one register and left 94.9 ps of slew there at TT.
+split_mixed_nodes [tree_nodes [[[ord::get_db_block] findBTerm clk] getNet]] BUFx4_ASAP7_75t_L
 repeat_long_wires [[[ord::get_db_block] findBTerm clk] getNet] 60 BUFx8_ASAP7_75t_L
 balance_tree [[[ord::get_db_block] findBTerm clk] getNet] SS 26 BUFx4_ASAP7_75t_L
 

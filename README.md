@@ -23,37 +23,70 @@ late change's cells in black, in `runs/pic_partition_eco_routed.png`.
 The RTL is frozen (commit f766cf5), with the partition and die outlines
 (see the specification, section RTL freeze).
 
-Release 1.0 is run r18 (`runs/r18_release_build.rst`): one `make -j3
-signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 9b48754,
-with `build/` empty, which built both levels of the frozen design and of
-the ECO design from the RTL, signed them off, and ran flat timing, the scan
-flushes and the own target checks on both designs; then `signoff run
---release` on the same build at each of the four levels. The figures of
-this README's tables come from that run unless a row names another.
+**Release 1.0 (run r18, commit 9b48754) is the last build signed off at all
+four levels**, and the tables of this README give its figures unless a row
+names another run. **Release 1.1 is not signed off**: its build, run r20
+(`runs/r20_release_build.rst`), signed off both partition levels and
+failed at both top levels on one clock pin.
 
-- `pic_partition`: SIGNOFF PASS with `--record` and with `--release`;
-  setup +15.2 ps at SS, hold +3.7 ps at FF.
-- `herderite_pic`: SIGNOFF PASS with `--record` and with `--release`;
-  setup 0.0 ps at SS (a scan lockup latch that borrows time; every
-  flop-to-flop path meets), hold +5.3 ps at FF and +20.4 ps at SS,
-  port-register skew 26.7 ps at SS against the bar of 40.7 ps.
-- `pic_partition_eco` (the late change): SIGNOFF PASS with `--record` and
-  with `--release`; setup +18.1 ps, hold +2.8 ps, 372 cells added, none
-  moved, resized or removed, `frozen` 7 of 7.
-- `herderite_pic_eco`: SIGNOFF PASS with `--record` and with `--release`;
-  the frozen top with the ECO partition, `frozen` 9 of 9 (no cell or net
-  of the top changed), setup 0.0 ps, hold +5.3 ps, port-register skew
-  26.7 ps.
-- Flat timing passes in both modes for both designs: frozen func setup
-  0.0 ps, func and shift hold +4.4 ps, shift setup +4,362.8 ps; ECO design
-  func and shift hold +3.5 ps, func setup 0.0 ps. No data pin is untimed,
-  and the partition's boundary meets in all four placed contexts.
-- The top's scan flush passes on all 8 chains with either partition, the
-  partition's own flush on its 8 chains, and every own target check of
-  both designs passes (`make targets-check` in r18).
+Release 1.1 changes against 1.0:
 
-`signoff/pending` holds no row. The figures of the run are from the build
-of commit 9b48754; later commits change only documents and run records.
+- The flow repeats (run r19, `runs/r19_repeatable_build.rst`):
+  `optimize_mirroring`, whose result followed the objects' addresses in
+  memory, is out of the placement and tree stages of both levels. Each
+  stage's log ends with a checksum of each output, the GDS is written
+  without dates, and `flow/scripts/compare_builds.sh` with
+  `flow/scripts/odb_contents.sh` compares two builds stage by stage
+  (`make compare-release` against `runs/r20_checksums.txt`).
+- The ECO design's 24 new registers are scan flops: the six of each
+  partition join chain 4 between two frozen flops, so every register of
+  both designs is on a chain, and both scan flushes and the hand-off read
+  the ECO's chain lists (`doc/integration.rst`, section Scan).
+- The unused procedure `add_input_hold_margin` is gone from the flow.
+- After run r20: the top's tree stage gives a node's own registers their
+  leaf buffer before it repeats long tree wires, and places that buffer at
+  its registers' middle, not at the node (`flow/top/cts.tcl`,
+  `flow/scripts/clock_tree.tcl`). On r20's scan database the tree stage
+  then gave the failing pin 8.2 ps of slew at TT on the placement
+  estimate, against 69.9 ps before. No build of that change has been
+  routed or signed off yet.
+
+Run r20 was one `make -j3 signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 7b71455 (the stage scripts of release 1.1 before the
+tree fix), then `signoff run --release` at each level:
+
+- `pic_partition`: SIGNOFF PASS with `--record` (28 checks) and
+  `--release` (29); setup +5.9 ps at SS, hold +2.4 ps at FF, 55,651
+  placed cells, 253,259 um of wire, IR 0.39%.
+- `pic_partition_eco`: SIGNOFF PASS with `--record` (29) and `--release`
+  (30); 364 cells added, none moved, resized or removed, `frozen` passed
+  with the six registers and the cut scan link; setup +5.9 ps, hold
+  +2.3 ps. The new scan links have 2.5 ps of hold at FF at worst and at
+  least 9,791 ps of shift setup.
+- `herderite_pic`: **SIGNOFF FAIL**, `clocks`: the clock pin of the reset
+  synchronizer's first flop, `rst_n_edge`, has 94.9 ps of slew at TT
+  against 60 ps, because the tree stage put its leaf buffer 84 um away, at
+  the tree node's place. All 28 other checks passed: setup 0.0 ps, hold
+  +4.8 ps, port-register skew 35.4 ps at SS (limit 40.7 ps, above the
+  30 ps aimed at), IR 2.04%.
+- `herderite_pic_eco`: the same top database, the same miss.
+- Flat timing: **FAIL** for both designs, func setup -1.1 ps at SS on one
+  path (`coef_data[13]` through two hold buffers to
+  `u_coef_input.edge_data[13]`), which the top's ECO stage had left under
+  0 ps; hold +3.0 ps, shift setup +4,378.7 ps.
+- Both scan flushes passed on all 8 chains (the ECO design's with its
+  six new flops in each partition, found at positions 965 to 970 of
+  chain 4), and both bad inputs of the ECO flush failed it as they should.
+  Every own target check passed.
+- Repeat: the partition and the ECO partition gave the figures of an
+  earlier try of the same stage scripts to the digit, and a second build
+  of the top on r20's partition views gave the same checksums as r20's
+  through the tree stage (`runs/r20_release_build.rst`, section Repeat).
+  A second clean build of the whole of commit 7b71455 has not run.
+
+`signoff/pending` holds no row. `runs/signoff.csv` is as r20's
+`--record` runs wrote it: the two partition levels' figures, which r20's
+`--release` runs passed, and those of r20's failing top build.
 
 The clone that ran r18 lay outside the project's usual place, so the first
 sign-off run (`pic_partition` with `--record`) found no locked limits to
@@ -98,6 +131,20 @@ off. The runs of release 1.0 (r18, build of commit 9b48754):
 | `herderite_pic_eco` | `--record` (`build/signoff/herderite_pic_eco`) | SIGNOFF PASS, 30 checks passed, `frozen` among them, figures in `runs/signoff.csv` | none |
 | `herderite_pic_eco` | `--release` (`build/signoff/release_top_eco`) | SIGNOFF PASS, 31 checks passed, `lock`, `frozen` and `record` among them | none |
 
+The runs of run r20 (build of commit 7b71455), in `build/signoff/` of
+that build:
+
+| level | run | verdict | failed checks |
+|---|---|---|---|
+| `pic_partition` | `--record` | SIGNOFF PASS, 28 checks passed | none |
+| `pic_partition` | `--release` (`release_partition`) | SIGNOFF PASS, 29 checks passed, `lock` and `record` among them | none |
+| `pic_partition_eco` | `--record` | SIGNOFF PASS, 29 checks passed, `frozen` among them | none |
+| `pic_partition_eco` | `--release` (`release_partition_eco`) | SIGNOFF PASS, 30 checks passed, `lock`, `frozen` and `record` among them | none |
+| `herderite_pic` | `--record` | SIGNOFF FAIL, 28 checks passed | `clocks`: slew 94.9 ps at TT at `rst_n_edge$_DFF_P_/CLK`, limit 60 ps |
+| `herderite_pic` | `--release` (`release_top`) | @RELEASE_TOP@ | @RELEASE_TOP_FAIL@ |
+| `herderite_pic_eco` | `--record` | @TOP_ECO@ | @TOP_ECO_FAIL@ |
+| `herderite_pic_eco` | `--release` (`release_top_eco`) | @RELEASE_TOP_ECO@ | @RELEASE_TOP_ECO_FAIL@ |
+
 The ECO top is the frozen top's database with the ECO partition's views
 and GDS; its `frozen` check compares it with the frozen top's final
 database. Run records in `runs/` give the tool's own lines, and
@@ -133,28 +180,56 @@ design's layout in one route attempt (57 minutes for the stage against
 4 h 39 min in run r17), by routing the scan-enable nets that cross the
 ECO's nets afresh before the first attempt.
 
-Open (none of them is a sign-off miss):
+Closed in runs r19 and r20 (release 1.1, not yet signed off at the top):
+the cause of two builds of one commit parting (`optimize_mirroring`),
+removed, with stage checksums and a build comparison; every register of
+the ECO design on a scan chain, with both flushes and their bad inputs;
+`add_input_hold_margin` removed; both partition levels signed off with
+`--record` and `--release` from a clean checkout (r20).
 
+Open:
+
+- **the top of release 1.1 fails sign-off** (`clocks`, one clock pin at
+  94.9 ps of slew at TT against 60 ps) at the top in run r20. The tree
+  stage's fix (Status above) was run on r20's scan database only
+  (`runs/r20_release_build.rst`, section After the run); no build of it
+  has been routed or signed off. The flow's own slew checks read the
+  Liberty limits at SS and did not stop on the pin, although the placement
+  estimate at TT already gave it 69.9 ps;
+- **flat timing fails** in r20 for both designs: func setup -1.1 ps at SS
+  on `coef_data[13]` to `u_coef_input.edge_data[13]`, the endpoint that
+  the top's ECO stage left under 0 ps (it reports such a miss and goes
+  on); why the sign-off command passed setup on the same database was not
+  traced;
+- a second clean build of release 1.1's commit, compared stage by stage
+  with `make compare-release`, has not run; r20 shows the repeat of the
+  partition levels against an earlier try and of the top through its tree
+  stage only. Whether the other machine's build of release 1.0 differed
+  by the machine as well as by `optimize_mirroring` is not shown;
+- the top's sensitivity to the partition's timing (its tree and hold
+  repair moved by hundreds of cells on a few picoseconds of partition
+  latency between the two builds of release 1.0) has not been reduced;
+- the top's ECO stage: three of its four route attempts stopped on
+  DRT-1231 at scan-enable pins in r20 (and in the earlier try), and the
+  fourth is its last; the partition's ECO stages free the crossing
+  scan-enable nets before the first attempt, the top's does not;
 - the ECO design's route: freeing the crossing scan-enable nets removed
-  the DRT-1231 stops on this database (run r18, one attempt); that it
-  does so on any other database is not shown, and the stage keeps its
-  further attempts. The cause inside the router is not shown either. The
-  top's ECO stage still met one such stop in r18 (`net8724`), and its
-  second attempt routed;
+  the DRT-1231 stops there (one attempt in r18 and in r20); that it does
+  so on any other database is not shown, and the cause inside the router
+  is not shown either;
+- hold margin for the placed contexts, 6 ps aimed at: the partition keeps
+  +2.4 ps on one scan link (`u_chan_port.ram_address[3]`) and the ECO
+  partition +2.3 ps, and the ECO's new scan link into
+  `g_lane[0].u_lane.channel_delay[0][35]` has +2.5 ps (24.1 ps on the
+  layout stage's estimate);
+- the top's port-register skew was 35.4 ps at SS in r20, within the
+  40.7 ps limit but above the 30 ps aimed at (26.7 ps in r18);
 - hold buffers at the top: 2,623 routed in r18 (SRAM inputs 358, port
   registers 343, scan links 909, others 1,013); those of the port
   registers follow from the port budgets' minimum input delay of 0 ps and
   the port registers' place in the tree's bar, those of the scan links from
   the links between clock leaves, and most of the rest from the SRAMs' read
-  paths;
-- the partition's hold margin for its placed contexts: one scan link stays
-  at +3.7 ps alone (+4.4 ps in the top), under the 6 ps aimed at, because
-  its launching register has only 8.1 ps of setup;
-- the top's input hold margin of commit a114bba is no longer called, and
-  its procedure `add_input_hold_margin` stays in `flow/scripts/stages.tcl`,
-  because that file is hashed into the partition's stages and the release
-  build ran with it;
-- the ECO's six factor registers per partition are not on a scan chain;
+  paths. Not counted in r20;
 - no synthesis at LANES = 3, so review finding R4 rests on an estimate
   (specification, section Size);
 - surviving mutants, seven in the partition and two at the top (table
@@ -167,8 +242,7 @@ Open (none of them is a sign-off miss):
   stage keeps its own route step (with the clock tree's spacing rules taken
   off and put back), and the route stages' fill lists, the stage preambles
   and the tree procedures are still copied between the levels' scripts;
-  release 1.0 was built with them as they are, and a change to them needs
-  another clean build;
+  a change to them needs another clean build;
 - the free room beside the chip buffers for the late change is not held
   open by a blockage.
 
