@@ -177,9 +177,31 @@ stage left under 0 ps. The sign-off command passed setup at 0.0 ps; why
 its figure and flat timing's part on this path was not traced. Func hold in flat
 timing was +3.0 ps and shift setup +4,378.7 ps, with no untimed pin.
 
-``signoff run --release`` of the top ran on the same build; it cannot pass
-while the ``clocks`` check fails (result in the README). The ECO top's
-runs read the same top database, with the same miss.
+``signoff run --release`` of the top on the same build
+(``build/signoff/release_top``, ended 19:31) passed ``record``, so its
+figures repeated those of the ``--record`` run, and failed as it::
+
+    SIGNOFF FAIL herderite_pic (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The ECO top reads the same top database, with the same miss; ``frozen``,
+its goals and ``slack`` passed::
+
+    SIGNOFF FAIL herderite_pic_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+and with ``--release`` (``build/signoff/release_top_eco``, ended at about
+20:05)::
+
+    SIGNOFF FAIL herderite_pic_eco (not signed off): 30 passed; failed: clocks; not applicable: antenna, rebuilt, faults
+
+Where both flushes found the ECO's new registers (``make signoff``'s last
+step)::
+
+    PASS  scan-eco-places-partition    new scan flops: 6 flops at 6 places of the flush
+    PASS  scan-eco-places-top          new scan flops: 6 flops at 24 places of the flush
+
+``make signoff`` ended at about 19:45 with ``not signed off: a step
+failed`` (``signoff-top``, ``signoff-top-eco``, ``flat-timing`` and
+``flat-timing-eco``); every other step of its summary passed.
 
 The own checks all passed but flat timing: the top's scan flush on all 8
 chains with either partition, the partition's flush, SLVT shares 7.94% and

@@ -141,9 +141,9 @@ that build:
 | `pic_partition_eco` | `--record` | SIGNOFF PASS, 29 checks passed, `frozen` among them | none |
 | `pic_partition_eco` | `--release` (`release_partition_eco`) | SIGNOFF PASS, 30 checks passed, `lock`, `frozen` and `record` among them | none |
 | `herderite_pic` | `--record` | SIGNOFF FAIL, 28 checks passed | `clocks`: slew 94.9 ps at TT at `rst_n_edge$_DFF_P_/CLK`, limit 60 ps |
-| `herderite_pic` | `--release` (`release_top`) | @RELEASE_TOP@ | @RELEASE_TOP_FAIL@ |
-| `herderite_pic_eco` | `--record` | @TOP_ECO@ | @TOP_ECO_FAIL@ |
-| `herderite_pic_eco` | `--release` (`release_top_eco`) | @RELEASE_TOP_ECO@ | @RELEASE_TOP_ECO_FAIL@ |
+| `herderite_pic` | `--release` (`release_top`) | SIGNOFF FAIL, 29 checks passed, `lock` and `record` among them | `clocks`, the same pin |
+| `herderite_pic_eco` | `--record` | SIGNOFF FAIL, 29 checks passed, `frozen` and the goals among them | `clocks`, the same pin |
+| `herderite_pic_eco` | `--release` (`release_top_eco`) | SIGNOFF FAIL, 30 checks passed, `lock`, `frozen` and `record` among them | `clocks`, the same pin |
 
 The ECO top is the frozen top's database with the ECO partition's views
 and GDS; its `frozen` check compares it with the frozen top's final
