@@ -32,8 +32,9 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - With n = 4, one user, perfect prior and no noise, a top that adds
        B s back gives 1.5 B x, so half the decoder's prior returns in the
        extrinsic LLR. The top must not change at the late change.
-     - The frozen top scales the own term by n/8 with n = 8 - f from the
-       RUN's factor field; f = 0 is full cancellation in both designs.
+     - The frozen top scales the own term by n/8 with n = 8 - min(f, 4)
+       from the RUN's factor field; f = 0 is full cancellation in both
+       designs.
      - ``factor`` run against the frozen model; the model's own test of the
        partial-cancellation case in both designs.
    * - R3

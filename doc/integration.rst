@@ -262,10 +262,10 @@ Reset
 ``clk``, for example from its own reset synchronizer on this clock. It must
 stay low for at least 4 cycles. The top samples it in an edge register with
 no logic in front and registers it a second time. A third register holds
-the logic in reset while either of the two is low, and the port handshakes
-follow the first. Each partition gets a copy registered beside it and
-registers it once more before use. These registers are timed paths and are not a
-synchronizer for an asynchronous source.
+the logic in reset while either of the two is low. Each partition gets a
+copy registered beside it and registers it once more before use. These
+registers are timed paths and are not a synchronizer for an asynchronous
+source.
 
 From the fourth rising edge at which ``rst_n`` is low until the fourth
 rising edge after it rises, ``smp_ready``, ``coef_ready``, ``llr_ready``
@@ -410,5 +410,4 @@ The partition's setup at SS is +18.1 ps and its hold at FF +2.8 ps, against
 +15.2 and +3.7 ps in the frozen partition of the same run. Flat timing with
 the ECO partition in its four places meets setup at SS and hold at FF in
 both modes (hold +3.5 ps in both), and the top's scan flush passes on all
-8 chains. The six factor registers of each partition are not on a scan
-chain.
+8 chains.

@@ -70,17 +70,22 @@ is ``ext_ready``, which selects between holding and loading the east-edge
 output register, because valid/ready needs the sender to know in the same
 cycle whether its word moved.
 
+Each input port queues up to five words (four on ``llr_*``); a word that
+waits is taken into the queue, and ready falls when it is full. A RUN's
+start is therefore seen at the ports only as the first word of its
+iteration on ``ext_*`` (bit 30).
+
 Sample stream
 -------------
 
 A symbol is 1,536 words in subcarrier order, k = 0 first. The first word
 carries ``smp_first`` and the symbol position q on ``smp_position``. The
 position must be free (see `Positions and conflicts`_); while it is not,
-``smp_ready`` stays low with the first word waiting. Words 1 to 1535 follow
-without a marker. A marker that arrives before word 1535 ends the symbol it
-interrupts: that position is free again and its samples are lost. Words
-after word 1535 without a marker, and every word after reset before the
-first marker, are accepted and dropped.
+the first word waits. Words 1 to 1535 follow without a marker. A marker
+that arrives before word 1535 ends the symbol it interrupts: that position
+is free again and its samples are lost. Words after word 1535 without a
+marker, and every word after reset before the first marker, are accepted
+and dropped.
 
 Coefficient stream
 ------------------
@@ -121,9 +126,9 @@ others     ignored
 =========  ===================================================================
 
 Data word n is written at address (first address + n) mod 256 of the
-selected table in every selected partition. A TABLE packet waits (the header
-is held with ``coef_ready`` low) until no iteration is in flight, because
-the channel and weight tables are read in every cycle of an iteration.
+selected table in every selected partition. A TABLE packet waits until no
+iteration is in flight, because the channel and weight tables are read in
+every cycle of an iteration.
 
 REG header
 ~~~~~~~~~~
@@ -177,12 +182,13 @@ The partitions of the ECO design use f as well, as the next section says.
 
 A RUN without the first-iteration flag on a position that has had no
 first-iteration RUN since reset or since its last release is accepted and
-dropped at once, and produces no output. This lets the stream recover after
-a reset in mid-run. The drop rule is checked before any of the conditions
-below, so a dropped RUN never waits and changes no state.
+dropped, and produces no output. This lets the stream recover after a
+reset in mid-run. A RUN on a position with an iteration in flight first
+waits for that iteration to end. The drop rule is then checked before the
+other conditions below, so a dropped RUN waits for nothing else and changes
+no state.
 
-Any other RUN starts when all of these hold, and waits with ``coef_ready``
-low until then:
+Any other RUN starts when all of these hold, and waits until then:
 
 - the previous iteration has sent all of its soft symbols;
 - no iteration on position q is in flight;
@@ -236,10 +242,12 @@ accepted and dropped.
 
 The top counts the words written into each position. The count returns to
 zero at a marker for that position and when a RUN on it starts. Writes to a
-position on which an iteration is in flight wait (``llr_ready`` low) until
-that iteration has ended. The decoder must not write a position between
-issuing a RUN on it and that RUN's start, other than the words that the RUN
-waits for, because whether such words count depends on timing.
+position on which an iteration is in flight wait until that iteration has
+ended. An iteration ends only when its last word enters the output queue,
+so ``ext_ready`` must never wait for ``llr_ready``. The decoder must not
+write a position between issuing a RUN on it and that RUN's start, other
+than the words that the RUN waits for, because whether such words count
+depends on timing.
 
 Extrinsic stream
 ----------------
@@ -295,6 +303,11 @@ is in flight                                 factor, and the new one applies to 
                                              iteration
 ===========================================  ====================================================
 
+The three streams must admit one serial order in which each word's wait is
+over when its turn comes; otherwise the block waits for ever (for example,
+a sample marker for a position that a later RUN releases, ahead of the
+samples that an earlier RUN waits for).
+
 A RUN that is not the last iteration on its position leaves the samples in
 place, so any number of iterations can run on one symbol.
 
@@ -306,8 +319,11 @@ at least 4 cycles. The top registers it twice and sends a registered copy
 to each partition, which registers it again before use. From the fourth
 rising edge at which ``rst_n`` is low until the fourth rising edge after it
 rises, ``smp_ready``, ``coef_ready``, ``llr_ready`` and ``ext_valid`` are low
-and no word moves on any port. A word offered in the first cycle after reset
-rises is held by its sender and accepted once ready rises.
+and no word moves on any port. ``smp_ready``, ``coef_ready`` and
+``llr_ready`` rise for the fifth rising edge after ``rst_n`` rises, so a
+word offered in the first cycle after reset moves at that edge. A sender
+may withdraw its word when ``rst_n`` falls. An input word that moves before
+the window is lost with the rest of the state.
 
 Reset returns every position to free with no decoder words counted and no
 first iteration recorded, clears both masks to all ones, empties the output
@@ -491,3 +507,9 @@ a full-load iteration, sustained                        3,072       workload run
 
 Iterations that follow each other with no table write between them run
 back to back, one block every 64 cycles.
+
+When no wait holds, every input port takes one word per cycle, except that
+``smp_*`` and ``coef_*`` pause for one cycle at the tenth rising edge after
+``rst_n`` rises (while the partitions leave reset), a sample marker that
+ends a symbol early takes one cycle more, and a decoder word can wait up to
+16 cycles while an iteration reads the LLR buffer that it goes to.

@@ -535,9 +535,10 @@ Late change
 
 After sign-off the algorithm team will ask for partial cancellation: a
 factor n/8 (n = 4 to 8) scales the regenerated sum before subtraction, set
-per iteration by the RUN's factor field f, with n = 8 - f. The change goes
-into the partition's residual unit as an ECO. The partition's outline and
-pins and the whole top stay unchanged. The frozen design is ready for it:
+per iteration by the RUN's factor field f, with n = 8 - min(f, 4). The
+change goes into the partition's residual unit as an ECO. The partition's
+outline and pins and the whole top stay unchanged. The frozen design is
+ready for it:
 
 - the RUN reaches the partition unchanged, so f is already in the
   partition's configuration port register, listed as an unread input;

@@ -418,13 +418,13 @@ class PicModel:
     4. Extrinsic words come out in the order in which the RUNs started, 1536 per iteration. A
        dropped RUN gives none.
 
-    Three points that the interface specification leaves open are settled as follows.
+    The interface specification (section RUN header) settles three points as follows.
 
     A. A RUN on q first waits until no iteration on q is in flight. Without this rule, a RUN that
        follows a last-iteration RUN on q could start on the old samples just before the release
        or wait for a new symbol after it, depending on timing.
     B. The drop rule is checked next, before the sample and decoder-word conditions, so a dropped
-       RUN never waits.
+       RUN waits for nothing else.
     C. A dropped RUN changes nothing. It does not clear the decoder-word count of its position.
 
     A RUN that meets an iteration on its position still in flight is noted in hazards when the
